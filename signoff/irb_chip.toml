@@ -1,0 +1,91 @@
+# ---------------------------------------------------------------------------
+# irb_chip.toml  Sign-off configuration of the Lawton-IRB chip
+# ---------------------------------------------------------------------------
+
+include = "signoff/irb_chip.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/irb_chip/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/irb_chip/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/irb_chip/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Corners: the kit's, with the pad ring's Liberty
+# ---------------------------------------------------------------------------
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/irb_chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/irb_chip_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/irb_chip_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/irb_chip_mbist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc  = ["constraints/irb_chip_jtag.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Output pads into the board's 10 pF
+# ---------------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["u_pad_vout_*/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
+reason = "10 pF board load exceeds the pad's Liberty capacitance limit; held to its delay tables' range of 30 pF"
+
+# ---------------------------------------------------------------------------
+# Scan and test logic added in the layout
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted after synthesis"
+
+# ---------------------------------------------------------------------------
+# Power workload
+# ---------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+mode     = "func"
