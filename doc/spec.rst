@@ -49,9 +49,10 @@ The range cell ``r`` of a word is the number of words since the last word with
 ``sos`` set, so the ``sos`` word is cell 0. ``r`` saturates at 2048. Words
 before the first ``sos`` after a reset have no cell. A word is an *active
 cell* when all of the following hold: it has a cell below 2048, ``vin_valid``
-is set, and the history is ready (section 4.2). Only active cells are written
-into the history, flagged or blanked. Every other word passes through
-unchanged.
+is set, and the history is ready (section 4.2). Every word with a cell below
+2048 and ``vin_valid`` set is written into the history as it arrives, also
+before the history is ready. Only active cells are flagged or blanked. Every
+other word passes through unchanged.
 
 The sweep period ``P`` is the difference of the times of the last two ``sos``
 words.
@@ -100,8 +101,9 @@ An active cell with sample ``x`` is flagged when the detector is enabled
 sums taken at 17 bits. The mean is ``m = (p1 + p2) >> 1``.
 
 A run is a sequence of flagged words without a gap. A run ends at the first
-word that is not flagged, at a ``sos`` word, or when it reaches 255 words. When
-a run ends, the detector emits a pulse descriptor:
+word that is not flagged, before a ``sos`` word, or with its 255th word. A
+flagged ``sos`` word, or a flagged word after a run that ended at 255 words,
+starts a new run. When a run ends, the detector emits a pulse descriptor:
 
 ===========  ======  ==================================================
 Field        Bits    Content
@@ -204,7 +206,8 @@ window closes, the slot's centre advances by ``pri``, ``single`` is cleared,
 and ``seen`` and ``dirty`` are cleared. The close counts a miss only if
 ``seen`` is set and ``dirty`` is clear, which means the whole window lay in
 active cells. When ``misses`` reaches ``TRK_CFG.DROP``, the slot is dropped
-(``valid`` cleared). A window that lay partly or wholly outside active cells
+(only ``valid`` is cleared, so the record still shows the other fields).
+``TRK_CFG.CONFIRM`` and ``TRK_CFG.DROP`` of 0 act as 1. A window that lay partly or wholly outside active cells
 advances without a miss.
 
 ``seen`` and ``dirty`` are updated on every word in cycle 3. When the word's
@@ -217,7 +220,7 @@ was already past when it was set is never seen, so it never counts a miss.
 ----------------
 
 A track whose last claim or spawn lies more than ``STALE * 256`` words in the
-past is dropped. The limit stays below 2^23 words. This drops tracks whose
+past (strictly more, measured from that descriptor's arrival) is dropped. The limit stays below 2^23 words. This drops tracks whose
 windows fall outside the active cells for good, for example an interferer that
 was switched off beyond cell 2047, or one whose PRI drifts its windows into
 the dead time between sweeps.
@@ -248,12 +251,13 @@ difference ``d`` is used when it is positive and below 2^23, and its bin
 ``b = d >> HIST_CFG.SHIFT`` lies from ``HIST_CFG.MIN_BIN`` to 255.
 
 Each used difference increments its bin of the 256x16 histogram memory
-(``u_trk.u_pri_mem``), saturating at 65,535. When the new count reaches
-``SPAWN_THR`` and ``CTRL.TRK_EN`` is set, the bin is cleared and a track is
+(``u_trk.u_pri_mem``), saturating at 65,535. The count that selects ``n`` is
+taken with the descriptor being processed included. When the new count is at
+least ``SPAWN_THR`` and ``CTRL.TRK_EN`` is set, the bin is cleared and a track is
 spawned in the lowest free slot with these values: ``pri = d`` (fraction 0),
 ``centre = t + d`` where ``t`` is the arrival of the descriptor being
 processed, ``width`` from that descriptor, ``hits`` and ``misses`` 0,
-``single`` set. If no slot is free, the spawn is skipped, the skip counter
+``single`` set, and ``confirmed``, ``seen`` and ``dirty`` clear. If no slot is free, the spawn is skipped, the skip counter
 counts it and ``STATUS.SPAWN_SKIP`` is set; the bin is cleared all the same.
 The remaining differences of the descriptor are then processed as usual.
 
@@ -263,8 +267,9 @@ descriptor takes from 32 to about 40 core cycles with 16 differences.
 3.7 Histogram decay
 -------------------
 
-Every ``DECAY`` sweeps (0 disables it), all 256 bins are halved. The pass
-starts at the decay point, which is the word at cell 2048 of the sweep or the
+Every ``DECAY`` sweeps (0 disables it), all 256 bins are halved. Decay points
+are counted from the functional reset, and every ``DECAY``-th one starts a
+pass. The pass starts at the decay point, which is the word at cell 2048 of the sweep or the
 next ``sos`` word, whichever comes first. It starts once every descriptor that
 arrived before the decay point has been processed, and descriptors that
 arrive later wait in the queue until the pass ends. The pass takes 512 core
