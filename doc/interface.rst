@@ -87,9 +87,10 @@ A read takes the register's value after the 8th rising edge of ``spi_sclk``
 and shifts it out on ``spi_miso`` from the 8th falling edge on. A write takes
 effect after the 24th rising edge. A frame that ends early, by ``spi_cs_n``
 rising, has no effect. ``spi_miso`` is low while ``spi_cs_n`` is high. While
-``rst_n`` holds the core in reset, the SPI port ignores all frames, and a
-frame that had begun before the reset ended is ignored until ``spi_cs_n``
-rises.
+``rst_n`` holds the core in reset, the SPI port ignores ``spi_sclk``. A frame
+can begin on the first ``clk`` cycle after the ``clk`` domain leaves reset. A
+fall of ``spi_cs_n`` during the reset counts as a fall in that cycle, so
+``spi_sclk`` must not pulse before it.
 
 3.2 Register map
 ----------------
