@@ -205,10 +205,17 @@ A claim takes priority over a close on the same slot in the same cycle. When a
 window closes, the slot's centre advances by ``pri``, ``single`` is cleared,
 and ``seen`` and ``dirty`` are cleared. The close counts a miss only if
 ``seen`` is set and ``dirty`` is clear, which means the whole window lay in
-active cells. When ``misses`` reaches ``TRK_CFG.DROP``, the slot is dropped
-(only ``valid`` is cleared, so the record still shows the other fields).
-``TRK_CFG.CONFIRM`` and ``TRK_CFG.DROP`` of 0 act as 1. A window that lay partly or wholly outside active cells
+active cells. When ``misses`` reaches ``TRK_CFG.DROP``, the slot is dropped.
+Only ``valid`` is cleared, so the record still shows the other fields.
+``TRK_CFG.CONFIRM`` and ``TRK_CFG.DROP`` of 0 act as 1, and ``misses``
+saturates at 15. A window that lay partly or wholly outside active cells
 advances without a miss.
+
+Claims, closes and spawns share one write path into the slots, in that order
+of priority, so one window closes per cycle. A close therefore comes two to
+three cycles after its window passes ``H - 2``, or up to ``N_SLOTS`` cycles
+later when many windows close together. A stale drop on a slot that is
+claimed in the same cycle is not taken.
 
 ``seen`` and ``dirty`` are updated on every word in cycle 3. When the word's
 time equals ``s``, ``seen`` is set and ``dirty`` takes the inverse of the
@@ -220,7 +227,10 @@ was already past when it was set is never seen, so it never counts a miss.
 ----------------
 
 A track whose last claim or spawn lies more than ``STALE * 256`` words in the
-past (strictly more, measured from that descriptor's arrival) is dropped. The limit stays below 2^23 words. This drops tracks whose
+past (strictly more, measured from that descriptor's arrival) is dropped.
+The limit stays below 2^23 words. The track manager reads one record every 8
+cycles in turn, so a stale drop can come up to 512 cycles late. This drops
+tracks whose
 windows fall outside the active cells for good, for example an interferer that
 was switched off beyond cell 2047, or one whose PRI drifts its windows into
 the dead time between sweeps.
@@ -262,7 +272,8 @@ counts it and ``STATUS.SPAWN_SKIP`` is set; the bin is cleared all the same.
 The remaining differences of the descriptor are then processed as usual.
 
 Each bin update is a read and a write of the single-port memory, so one
-descriptor takes from 32 to about 40 core cycles with 16 differences.
+descriptor takes 39 core cycles with 16 differences. A PRI above 2^18 words
+keeps its low 18 integer bits, so ``SHIFT`` above 10 is of no use.
 
 3.7 Histogram decay
 -------------------
@@ -272,7 +283,7 @@ are counted from the functional reset, and every ``DECAY``-th one starts a
 pass. The pass starts at the decay point, which is the word at cell 2048 of the sweep or the
 next ``sos`` word, whichever comes first. It starts once every descriptor that
 arrived before the decay point has been processed, and descriptors that
-arrive later wait in the queue until the pass ends. The pass takes 512 core
+arrive later wait in the queue until the pass ends. The pass takes 515 core
 cycles.
 
 3.8 Track records
