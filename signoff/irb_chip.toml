@@ -53,19 +53,24 @@ sdc  = ["constraints/irb_chip_jtag.sdc"]
 # Macros
 # ---------------------------------------------------------------------------
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v", "tb/models/sram_model.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v", "tb/models/sram_model.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v", "tb/models/sram_model.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.v", "tb/models/sram_model.v"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.v", "tb/models/sram_model.v"]
 
 # ---------------------------------------------------------------------------
 # Output pads into the board's 10 pF
