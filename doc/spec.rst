@@ -211,11 +211,13 @@ Only ``valid`` is cleared, so the record still shows the other fields.
 saturates at 15. A window that lay partly or wholly outside active cells
 advances without a miss.
 
-Claims, closes and spawns share one write path into the slots, in that order
-of priority, so one window closes per cycle. A close therefore comes two to
-three cycles after its window passes ``H - 2``, or up to ``N_SLOTS`` cycles
-later when many windows close together. A stale drop on a slot that is
-claimed in the same cycle is not taken.
+Every slot computes its own claim and close updates, so any number of windows
+close in the same cycle, also beside a claim or a spawn on other slots. A
+close comes two to three cycles after its window passes ``H - 2``. A window
+that lies more than one PRI behind advances by one PRI every second cycle.
+A spawn waits in the cycle in which a claim is written and in the cycle after
+it, but not for a close. A stale drop on a slot that is claimed in the same
+cycle is not taken.
 
 ``seen`` and ``dirty`` are updated on every word in cycle 3. When the word's
 time equals ``s``, ``seen`` is set and ``dirty`` takes the inverse of the

@@ -117,19 +117,15 @@ module irb_assoc #(
   // ---------------------------------------------------------------------------
   slot_vector_t slot_valid;
   slot_vector_t slot_confirmed;
-  slot_vector_t slot_single;
-  slot_vector_t slot_seen;
-  slot_vector_t slot_dirty;
   slot_vector_t slot_match;
-  slot_vector_t slot_close;
+  slot_vector_t slot_closing;
   logic [27:0]  slot_centre [N_SLOTS];
   logic [21:0]  slot_pri    [N_SLOTS];
   logic [3:0]   slot_hits   [N_SLOTS];
   logic [3:0]   slot_misses [N_SLOTS];
   logic [7:0]   slot_width  [N_SLOTS];
 
-  slot_vector_t slot_write;
-  slot_vector_t slot_write_track;
+  slot_vector_t slot_spawn;
   slot_vector_t slot_drop;
 
   // ---------------------------------------------------------------------------
@@ -261,14 +257,18 @@ module irb_assoc #(
   // ---------------------------------------------------------------------------
   // Slots
   // ---------------------------------------------------------------------------
-  logic        next_valid;
-  logic        next_single;
-  logic [27:0] next_centre;
-  logic [3:0]  next_misses;
-  logic [21:0] next_pri;
-  logic [3:0]  next_hits;
-  logic        next_confirmed;
-  logic [7:0]  next_width;
+  // Every slot sums its own claim and close update, so any number of windows
+  // close in one cycle beside a claim.
+  slot_vector_t claim_pick;
+  slot_vector_t claim_select;
+  logic         claim_active;
+  logic [7:0]   stage2_width;
+  logic [15:0]  stage2_peak;
+  logic [3:0]   drop_limit;
+  logic [8:0]   slot_error [N_SLOTS];
+  logic [21:0]  claim_pri_new;
+
+  assign drop_limit = (drop_misses == 4'd0) ? 4'd1 : drop_misses;
 
   for (genvar slot = 0; slot < N_SLOTS; slot++) begin : gen_slot
     irb_slot u_slot (
@@ -279,22 +279,25 @@ module irb_assoc #(
       .end_high        (window_end[23:9]),
       .end_low         (window_end[8:0]),
       .crossing        (window_crossing),
+      .compare_valid   (stage1_valid),
+      .compare_arrival (stage1_arrival[8:0]),
+      .pick            (claim_pick[slot]),
       .word_strobe     (word_strobe_q),
       .word_active     (word_active_q),
       .word_start      (word_start),
       .word_end        (word_end),
       .close_limit     (close_limit),
-      .write           (slot_write[slot]),
-      .write_track     (slot_write_track[slot]),
+      .claim           (claim_select[slot]),
+      .claim_arrival   (stage2_arrival),
+      .claim_pri       (claim_pri_new),
+      .claim_width     (stage2_width),
+      .confirm_hits    (confirm_hits),
+      .spawn           (slot_spawn[slot]),
+      .spawn_centre    (spawn_centre),
+      .spawn_pri       (spawn_pri),
+      .spawn_width     (spawn_width),
       .drop            (slot_drop[slot]),
-      .next_valid      (next_valid),
-      .next_single     (next_single),
-      .next_centre     (next_centre),
-      .next_misses     (next_misses),
-      .next_pri        (next_pri),
-      .next_hits       (next_hits),
-      .next_confirmed  (next_confirmed),
-      .next_width      (next_width),
+      .drop_limit      (drop_limit),
       .valid           (slot_valid[slot]),
       .confirmed       (slot_confirmed[slot]),
       .centre          (slot_centre[slot]),
@@ -302,40 +305,21 @@ module irb_assoc #(
       .hits            (slot_hits[slot]),
       .misses          (slot_misses[slot]),
       .width           (slot_width[slot]),
-      .single          (slot_single[slot]),
-      .seen            (slot_seen[slot]),
-      .dirty           (slot_dirty[slot]),
+      .closing         (slot_closing[slot]),
       .match           (slot_match[slot]),
-      .close           (slot_close[slot])
+      .error           (slot_error[slot])
     );
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 1 and close pick
+  // Stage 1: claim pick
   // ---------------------------------------------------------------------------
-  // One slot is written through the shared datapath in each cycle. The slot is
-  // picked a cycle ahead into update_select: the lowest matching slot when a
-  // descriptor is in stage 1 and matches, otherwise the lowest slot whose
-  // window is due to close. Slots written or dropped in the picking cycle take
-  // no part, so the picked slot is unchanged when it is written. A spawn
-  // writes a free slot, which has no window to close.
-  logic         claim_active;
-  logic         close_go;
-  logic         spawn_go;
-  slot_vector_t update_select;
-  logic         update_claim;
-  logic         update_close;
-  slot_vector_t free_first;
+  // The lowest matching slot is picked and registered in claim_select. A
+  // slot that is closed or dropped in the picking cycle takes no part,
+  // because its match was found with the old centre. A spawn writes a free
+  // slot, which never matches.
   slot_vector_t claim_candidates;
-  slot_vector_t close_candidates;
-  slot_vector_t claim_first;
-  logic [8:0]   claim_centre_low;
-  logic [8:0]   stage2_centre_low;
-  logic [8:0]   stage2_end_low;
   logic         claim_any;
-  logic         claim_found;
-  logic [7:0]   stage2_width;
-  logic [15:0]  stage2_peak;
 
   always_comb begin
     for (int slot = 0; slot < N_SLOTS; slot++) begin
@@ -343,226 +327,86 @@ module irb_assoc #(
     end
   end
 
-  assign claim_candidates = slot_match & ~slot_drop & ~({N_SLOTS{close_go}} & update_select);
+  assign claim_candidates = slot_match & ~slot_closing & ~slot_drop;
   assign claim_any        = |claim_candidates;
-  assign claim_first      = lowest_one(claim_candidates);
-
-  always_comb begin
-    claim_centre_low = '0;
-    for (int slot = 0; slot < N_SLOTS; slot++) begin
-      claim_centre_low = claim_centre_low | ({9{claim_first[slot]}} & slot_centre[slot][12:4]);
-    end
-  end
-
-  assign close_candidates = slot_close & ~({N_SLOTS{claim_active | close_go}} & update_select) & ~slot_drop;
+  assign claim_pick       = stage1_valid ? lowest_one(claim_candidates) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
+      claim_active <= 1'b0;
+      claim_select <= '0;
     end else begin
       stage2_valid <= stage1_valid;
+      claim_active <= stage1_valid & claim_any;
+      claim_select <= claim_pick;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage2_arrival    <= '0;
-      stage2_width      <= '0;
-      stage2_peak       <= '0;
-      stage2_centre_low <= '0;
-      stage2_end_low    <= '0;
-      claim_found       <= 1'b0;
+      stage2_arrival <= '0;
+      stage2_width   <= '0;
+      stage2_peak    <= '0;
     end else if (stage1_valid) begin
-      stage2_arrival    <= stage1_arrival;
-      stage2_width      <= stage1_width;
-      stage2_peak       <= stage1_peak;
-      stage2_centre_low <= claim_centre_low;
-      stage2_end_low    <= window_end[8:0];
-      claim_found       <= claim_any;
+      stage2_arrival <= stage1_arrival;
+      stage2_width   <= stage1_width;
+      stage2_peak    <= stage1_peak;
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      update_select <= '0;
-      update_claim  <= 1'b0;
-      update_close  <= 1'b0;
-    end else if (stage1_valid && claim_any) begin
-      update_select <= claim_first;
-      update_claim  <= 1'b1;
-      update_close  <= 1'b0;
-    end else begin
-      update_select <= lowest_one(close_candidates);
-      update_claim  <= 1'b0;
-      update_close  <= |close_candidates;
-    end
-  end
-
-  assign claim_active = update_claim;
-  assign close_go     = update_close;
 
   // ---------------------------------------------------------------------------
   // Spawn handshake
   // ---------------------------------------------------------------------------
-  logic free_any;
-  logic bus_open;
+  // The spawn waits while a claim is written and while its record goes out,
+  // so that the claim record is written first.
+  slot_vector_t free_first;
+  logic         free_any;
 
   assign free_first = lowest_one(~slot_valid);
   assign free_any   = |(~slot_valid);
-  assign bus_open   = !claim_active && !close_go && !claim_valid;
-  assign spawn_ack  = spawn_req && bus_open && free_any;
-  assign spawn_full = spawn_req && bus_open && !free_any;
+  assign spawn_ack  = spawn_req && !claim_active && !claim_valid && free_any;
+  assign spawn_full = spawn_req && !claim_active && !claim_valid && !free_any;
   assign spawn_slot = slot_index(free_first);
-  assign spawn_go   = spawn_ack;
+  assign slot_spawn = {N_SLOTS{spawn_ack}} & free_first;
 
   // ---------------------------------------------------------------------------
-  // Write enables
+  // Claimed pri
   // ---------------------------------------------------------------------------
-  assign slot_write_track = ({N_SLOTS{claim_active}} & update_select) |
-                            ({N_SLOTS{spawn_go}} & free_first);
-  assign slot_write       = slot_write_track | ({N_SLOTS{close_go}} & update_select);
-
-  // ---------------------------------------------------------------------------
-  // Shared slot read for claim and close
-  // ---------------------------------------------------------------------------
-  logic [27:0]  update_centre;
-  logic [21:0]  update_pri;
-  logic [3:0]   update_hits;
-  logic [3:0]   update_misses;
-  logic         update_confirmed;
-  logic         update_single;
-  logic         update_seen;
-  logic         update_dirty;
+  // The picked slot's pri and error are selected in stage 1, so that the new
+  // pri is one adder away from the stage-2 registers.
+  logic [21:0] pick_pri;
+  logic [8:0]  pick_error;
+  logic [21:0] claimed_pri;
+  logic [8:0]  claimed_error;
 
   always_comb begin
-    update_centre    = '0;
-    update_pri       = '0;
-    update_hits      = '0;
-    update_misses    = '0;
-    update_confirmed = 1'b0;
-    update_single    = 1'b0;
-    update_seen      = 1'b0;
-    update_dirty     = 1'b0;
+    pick_pri   = '0;
+    pick_error = '0;
     for (int slot = 0; slot < N_SLOTS; slot++) begin
-      update_centre    = update_centre    | ({28{update_select[slot]}} & slot_centre[slot]);
-      update_pri       = update_pri       | ({22{update_select[slot]}} & slot_pri[slot]);
-      update_hits      = update_hits      | ({4{update_select[slot]}} & slot_hits[slot]);
-      update_misses    = update_misses    | ({4{update_select[slot]}} & slot_misses[slot]);
-      update_confirmed = update_confirmed | (update_select[slot] & slot_confirmed[slot]);
-      update_single    = update_single    | (update_select[slot] & slot_single[slot]);
-      update_seen      = update_seen      | (update_select[slot] & slot_seen[slot]);
-      update_dirty     = update_dirty     | (update_select[slot] & slot_dirty[slot]);
+      pick_pri   = pick_pri   | ({22{claim_pick[slot]}} & slot_pri[slot]);
+      pick_error = pick_error | ({9{claim_pick[slot]}} & slot_error[slot]);
     end
   end
-
-  // ---------------------------------------------------------------------------
-  // Stage 2: claim update
-  // ---------------------------------------------------------------------------
-  // The claimed slot's offset in its window x = t + WIN_TOL - c lies from 0
-  // to 2 * WIN_TOL, so it is found from nine registered bits while the slot
-  // fields pass the select, and err * 4 = 4 * x - 4 * WIN_TOL takes no sign
-  // extension. The new centre t + pri + 4 * err is summed with two carry-save
-  // rows.
-  logic [8:0]  offset;
-  logic [10:0] tolerance_step;
-  logic [27:0] offset_term;
-  logic [27:0] tolerance_term;
-  logic [27:0] centre_base;
-  logic [27:0] centre_pri;
-  logic [27:0] first_sum;
-  logic [27:0] first_carry;
-  logic [27:0] centre_sum;
-  logic [27:0] centre_carry;
-  logic [27:0] claim_centre;
-  logic [21:0] pri_sum;
-  logic [21:0] pri_carry;
-  logic [21:0] claim_pri_new;
-  logic [3:0]  claim_hits;
-  logic        claim_confirmed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tolerance_step <= '0;
-    end else begin
-      tolerance_step <= 11'd0 - {1'b0, win_tol, 2'b00};
+      claimed_pri   <= '0;
+      claimed_error <= '0;
+    end else if (stage1_valid) begin
+      claimed_pri   <= pick_pri;
+      claimed_error <= pick_error;
     end
   end
 
-  assign offset         = stage2_end_low - stage2_centre_low;
-  assign offset_term    = update_single ? {17'd0, offset, 2'b00} : 28'd0;
-  assign tolerance_term = update_single ? {{17{tolerance_step[10]}}, tolerance_step} : 28'd0;
-  assign centre_base    = {stage2_arrival, 4'b0000};
-  assign centre_pri     = {6'd0, update_pri};
-
-  assign first_sum    = centre_base ^ centre_pri ^ offset_term;
-  assign first_carry  = ((centre_base & centre_pri) | (centre_base & offset_term) | (centre_pri & offset_term)) << 1;
-  assign centre_sum   = first_sum ^ first_carry ^ tolerance_term;
-  assign centre_carry = ((first_sum & first_carry) | (first_sum & tolerance_term) | (first_carry & tolerance_term)) << 1;
-  assign claim_centre = centre_sum + centre_carry;
-
-  assign pri_sum       = update_pri ^ offset_term[21:0] ^ tolerance_term[21:0];
-  assign pri_carry     = ((update_pri & offset_term[21:0]) | (update_pri & tolerance_term[21:0]) |
-                          (offset_term[21:0] & tolerance_term[21:0])) << 1;
-  assign claim_pri_new = pri_sum + pri_carry;
-
-  assign claim_hits      = (update_hits == 4'd15) ? 4'd15 : update_hits + 4'd1;
-  assign claim_confirmed = update_confirmed | (claim_hits >= confirm_hits);
-
-  // ---------------------------------------------------------------------------
-  // Close update
-  // ---------------------------------------------------------------------------
-  logic        close_miss;
-  logic [3:0]  close_misses;
-  logic [3:0]  drop_limit;
-  logic        close_drop;
-  logic [27:0] close_centre;
-
-  assign close_miss   = update_seen & !update_dirty;
-  assign close_misses = (close_miss && update_misses != 4'd15) ? update_misses + 4'd1 : update_misses;
-  assign drop_limit   = (drop_misses == 4'd0) ? 4'd1 : drop_misses;
-  assign close_drop   = close_miss & (close_misses >= drop_limit);
-  assign close_centre = update_centre + {6'd0, update_pri};
-
-  // ---------------------------------------------------------------------------
-  // Write bus
-  // ---------------------------------------------------------------------------
-  always_comb begin
-    if (claim_active) begin
-      next_valid     = 1'b1;
-      next_single    = 1'b1;
-      next_centre    = claim_centre;
-      next_misses    = 4'd0;
-      next_pri       = claim_pri_new;
-      next_hits      = claim_hits;
-      next_confirmed = claim_confirmed;
-      next_width     = stage2_width;
-    end else if (close_go) begin
-      next_valid     = !close_drop;
-      next_single    = 1'b0;
-      next_centre    = close_centre;
-      next_misses    = close_misses;
-      next_pri       = spawn_pri;
-      next_hits      = 4'd0;
-      next_confirmed = 1'b0;
-      next_width     = spawn_width;
-    end else begin
-      next_valid     = 1'b1;
-      next_single    = 1'b1;
-      next_centre    = spawn_centre;
-      next_misses    = 4'd0;
-      next_pri       = spawn_pri;
-      next_hits      = 4'd0;
-      next_confirmed = 1'b0;
-      next_width     = spawn_width;
-    end
-  end
+  assign claim_pri_new = claimed_pri + {{11{claimed_error[8]}}, claimed_error, 2'b00};
 
   // ---------------------------------------------------------------------------
   // Claim and unmatched outputs
   // ---------------------------------------------------------------------------
   logic unmatched;
 
-  assign unmatched = stage2_valid & !claim_found;
+  assign unmatched = stage2_valid & !claim_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -581,7 +425,7 @@ module irb_assoc #(
       claim_pri     <= '0;
       claim_width   <= '0;
     end else if (claim_active) begin
-      claim_slot    <= slot_index(update_select);
+      claim_slot    <= slot_index(claim_select);
       claim_arrival <= stage2_arrival;
       claim_pri     <= claim_pri_new;
       claim_width   <= stage2_width;

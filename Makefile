@@ -1,0 +1,96 @@
+# ---------------------------------------------------------------------------
+# Makefile  Build targets of the Lawton-IRB chip
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Physical flow
+# ===========================================================================
+# ORFS runs from this directory with flow/config.mk. Each ORFS stage is
+# rebuilt only when its inputs are newer than its database.
+
+FLOW_VARIANT ?= base
+FLOW_CONFIG   = $(CURDIR)/flow/config.mk
+FLOW_WORK     = build/flow
+FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/irb_chip/$(FLOW_VARIANT)
+FLOW_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/irb_chip/$(FLOW_VARIANT)
+FLOW_OBJECTS  = $(FLOW_WORK)/objects/ihp-sg13g2/irb_chip/$(FLOW_VARIANT)
+FLOW_PLAN     = $(FLOW_WORK)/floorplan/$(FLOW_VARIANT)
+FLOW_VARS     = $(FLOW_OBJECTS)/vars.sh
+FLOW_TCL_VARS = $(FLOW_OBJECTS)/vars.tcl
+FLOW_SDC      = $(wildcard constraints/irb_chip_*.sdc)
+
+ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+           FLOW_VARIANT=$(FLOW_VARIANT)
+OPENROAD = openroad -exit -no_init -threads 6
+PYROAD   = openroad -python -exit -no_init
+
+# Database judged by the checks, and whether chains are stitched in it
+CHECK_ODB  ?= 3_3_place_gp.odb
+CHECK_SCAN ?= --before-scan
+CHECK_SDC   = flow func shift capture mbist jtag
+TIMED_MODES = func mbist
+
+.PHONY: synth floorplan place ci-flow flow-check floorplan-check placed-timing \
+        layout-image clean-flow
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+synth:
+	$(ORFS) synth
+	@cat $(FLOW_REPORTS)/synth_cells.txt
+
+floorplan: synth
+	$(MAKE) --no-print-directory $(FLOW_PLAN)/floorplan.json
+	$(ORFS) floorplan
+
+$(FLOW_PLAN)/floorplan.json: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py
+	$(PYROAD) flow/floorplan.py --odb $< --out $(FLOW_PLAN)
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory placed-timing layout-image
+
+# ---------------------------------------------------------------------------
+# Continuous integration: through global placement, then the checks
+# ---------------------------------------------------------------------------
+ci-flow: floorplan
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory flow-check floorplan-check CHECK_ODB=3_3_place_gp.odb
+
+$(FLOW_VARS): $(FLOW_CONFIG) $(FLOW_PLAN)/floorplan.json
+	rm -f $(FLOW_OBJECTS)/vars.*
+	$(ORFS) vars
+
+flow-check: $(FLOW_VARS)
+	@for sdc in $(CHECK_SDC); do \
+	  layout=$$(test $$sdc = flow && echo 1 || echo 0); \
+	  IRB_FLOW=flow IRB_VARS=$(FLOW_TCL_VARS) IRB_CHECK_ODB=$(FLOW_RESULTS)/$(CHECK_ODB) \
+	    IRB_CHECK_SDC=constraints/irb_chip_$$sdc.sdc IRB_CHECK_LAYOUT=$$layout \
+	    IRB_CHECK_BEFORE_SCAN=$(if $(CHECK_SCAN),1,0) \
+	    IRB_CHECK_GLOBAL=$(if $(filter 3_3_place_gp.odb,$(CHECK_ODB)),1,0) \
+	    $(OPENROAD) flow/check_placed.tcl > $(FLOW_REPORTS)/check_$$sdc.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|CHECK)" $(FLOW_REPORTS)/check_$$sdc.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+floorplan-check: $(FLOW_VARS)
+	$(PYROAD) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/$(CHECK_ODB) --vars $(FLOW_VARS) $(CHECK_SCAN)
+
+# ---------------------------------------------------------------------------
+# Placed timing and picture
+# ---------------------------------------------------------------------------
+placed-timing: $(foreach mode,$(TIMED_MODES),$(FLOW_REPORTS)/placed_$(mode)_slow.rpt)
+	@for mode in $(TIMED_MODES); do head -2 $(FLOW_REPORTS)/placed_$${mode}_slow.rpt | tail -1; done
+
+$(FLOW_REPORTS)/placed_%_slow.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) flow/report_placed.tcl $(FLOW_VARS)
+	IRB_FLOW=flow IRB_VARS=$(FLOW_TCL_VARS) IRB_MODE=$* IRB_REPORT=$@ IRB_CHECK_ODB=$< $(OPENROAD) flow/report_placed.tcl
+
+layout-image: $(FLOW_WORK)/irb_chip_placed.png
+
+$(FLOW_WORK)/irb_chip_placed.png: $(FLOW_RESULTS)/3_place.odb flow/save_image.tcl
+	IRB_IMAGE_ODB=$< IRB_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/save_image.tcl
+
+clean-flow:
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_OBJECTS) $(FLOW_PLAN) \
+	  $(FLOW_WORK)/logs/ihp-sg13g2/irb_chip/$(FLOW_VARIANT)

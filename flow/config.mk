@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------------------
+# config.mk  ORFS settings for irb_chip
+# ---------------------------------------------------------------------------
+
+IRB_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+IRB_ROOT := $(abspath $(IRB_FLOW)/..)
+
+export DESIGN_NAME     = irb_chip
+export DESIGN_NICKNAME = irb_chip
+export PLATFORM        = ihp-sg13g2
+export WORK_HOME      ?= $(IRB_ROOT)/build/flow
+export FLOW_VARIANT   ?= base
+export NUM_CORES       = 6
+
+export IRB_FLOW
+export IRB_ROOT
+export IRB_CONSTRAINTS = $(IRB_ROOT)/constraints
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+IRB_SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+IRB_SRAM_CELLS  = RM_IHPSG13_1P_512x32_c2_bm_bist \
+                  RM_IHPSG13_1P_256x48_c2_bm_bist \
+                  RM_IHPSG13_1P_64x64_c2_bm_bist \
+                  RM_IHPSG13_1P_256x16_c2_bm_bist \
+                  RM_IHPSG13_2P_256x16_c2_bm_bist
+IRB_PLATFORM    = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+export ADDITIONAL_LEFS = $(foreach cell,$(IRB_SRAM_CELLS),$(IRB_SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS  = $(foreach cell,$(IRB_SRAM_CELLS),$(IRB_SRAM_DIR)/gds/$(cell).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(IRB_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(IRB_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(foreach cell,$(IRB_SRAM_CELLS),$(IRB_SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(IRB_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(IRB_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(foreach cell,$(IRB_SRAM_CELLS),$(IRB_SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# Pads would otherwise serve ABC and the resizer as buffers
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+export VERILOG_FILES         ?= $(sort $(wildcard $(IRB_ROOT)/rtl/*.sv))
+export SDC_FILE               = $(IRB_CONSTRAINTS)/irb_chip_flow.sdc
+export SYNTH_SCRIPT           = $(IRB_FLOW)/synth.tcl
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export IRB_CLOCK_GATE         = sg13g2_slgcp_1
+export IRB_CLOCK_GATE_MIN     = 4
+export IRB_SCAN_ENABLE_PAD    = u_pad_scan_en
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# floorplan.py writes the outline, the pad ring, the macro places and the
+# keep-out into IRB_FLOORPLAN_DIR from the synthesized netlist.
+export IRB_FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
+-include $(IRB_FLOORPLAN_DIR)/outline.mk
+
+export FOOTPRINT_TCL       = $(IRB_FLOORPLAN_DIR)/pads.tcl
+export MACRO_PLACEMENT_TCL = $(IRB_FLOORPLAN_DIR)/macros.tcl
+export PDN_TCL             = $(IRB_FLOW)/pdn.tcl
+export TAPCELL_TCL         = $(IRB_FLOW)/rows.tcl
+
+export PRE_FLOORPLAN_TCL  = $(IRB_FLOW)/keep_test_cells.tcl
+export POST_FLOORPLAN_TCL = $(IRB_FLOW)/scan_swap.tcl
+export POST_PDN_TCL       = $(IRB_FLOORPLAN_DIR)/keepout.tcl
+
+export REMOVE_ABC_BUFFERS = 1
+export DONT_BUFFER_PORTS  = 1
+export MACRO_PLACE_HALO   = 10 10
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(IRB_FLOW)/connect_supplies.tcl
+export POST_RESIZE_TCL        = $(IRB_FLOW)/repair_placed.tcl
+export POST_DETAIL_PLACE_TCL  = $(IRB_FLOW)/repair_detailed.tcl
+
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
+export TNS_END_PERCENT        = 100
+
+# ---------------------------------------------------------------------------
+# Stage inputs
+# ---------------------------------------------------------------------------
+# Hooks and sourced constraint files that ORFS does not list itself
+IRB_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(IRB_RESULTS)/clock_period.txt: $(wildcard $(IRB_CONSTRAINTS)/irb_chip_*.sdc)
+$(IRB_RESULTS)/1_2_yosys.v: $(IRB_FLOW)/synth.tcl
+$(IRB_RESULTS)/2_1_floorplan.odb: $(IRB_FLOW)/keep_test_cells.tcl $(IRB_FLOW)/scan_swap.tcl
+$(IRB_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
+$(IRB_RESULTS)/3_3_place_gp.odb: $(IRB_FLOW)/connect_supplies.tcl
+$(IRB_RESULTS)/3_4_place_resized.odb: $(IRB_FLOW)/repair_placed.tcl
+$(IRB_RESULTS)/3_5_place_dp.odb: $(IRB_FLOW)/repair_detailed.tcl

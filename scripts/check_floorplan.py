@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# check_floorplan.py  Placed layout against floorplan and scan targets
+# ---------------------------------------------------------------------------
+# Run as: openroad -python -exit scripts/check_floorplan.py --odb DB --vars vars.sh
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from floorplan import PADS, KEEPOUT_FRACTION, UTILIZATION  # noqa: E402
+
+TOLERANCE     = 0.01
+CHAINS        = 8
+CHAIN_SPREAD  = 2
+SIGNAL_LAYERS = ("Metal2", "Metal5")
+TOP_LAYER     = "TopMetal2"
+ORIENTATIONS  = ("R0", "MX")
+
+failures = []
+
+
+def check(condition, message):
+    print(("PASS " if condition else "FAIL ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def read_vars(path):
+    settings = {}
+    with open(path) as source:
+        for line in source:
+            match = re.match(r'export (\w+)=["\']?(.*?)["\']?\s*$', line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def box_of(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+# ---------------------------------------------------------------------------
+# Utilization and keep-out
+# ---------------------------------------------------------------------------
+def check_area(block):
+    dbu = block.getDbUnitsPerMicron()
+    core = box_of(block.getCoreArea())
+    width = (core[2] - core[0]) / dbu
+    height = (core[3] - core[1]) / dbu
+    side = width * KEEPOUT_FRACTION
+    keepout = (core[2] - round(side * dbu), core[1], core[2], core[1] + round(side * dbu))
+
+    cells = macros = 0.0
+    inside = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isPad() or master.getType() in ("COVER", "COVER_BUMP", "PAD_SPACER"):
+            continue
+        if master.getName().startswith("bondpad"):
+            continue
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macros += area
+        elif master.isFiller():
+            continue
+        else:
+            cells += area
+        if inst.isPlaced() and overlaps(box_of(inst.getBBox()), keepout):
+            inside.append(inst.getName())
+    free = width * height - side * side
+    utilization = (cells + macros) / free
+    check(abs(utilization - UTILIZATION) <= TOLERANCE,
+          f"utilization {100 * utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
+          f"core {width:.2f} x {height:.2f} um less keep-out {side:.2f} um), target "
+          f"{100 * UTILIZATION:.0f} +- {100 * TOLERANCE:.0f}%")
+    check(abs(width - height) < 4.0, f"core is square within a row ({width:.2f} x {height:.2f} um)")
+    die = box_of(block.getDieArea())
+    check(die[2] - die[0] == die[3] - die[1], f"die is square ({(die[2] - die[0]) / dbu:.2f} um)")
+    check(not inside, f"no instance in the keep-out ({len(inside)} found: {', '.join(inside[:5])})")
+
+    hard = [box_of(blockage.getBBox()) for blockage in block.getBlockages()
+            if not blockage.isSoft() and blockage.getInstance() is None]
+    covered = any(b[0] <= keepout[0] and b[1] <= keepout[1] and b[2] >= keepout[2] and b[3] >= keepout[3]
+                  for b in hard)
+    check(covered, f"hard placement blockage covers the southeast keep-out of {side:.2f} um")
+
+    tech = block.getTech()
+    closed = set()
+    for obstruction in block.getObstructions():
+        b = box_of(obstruction.getBBox())
+        if b[0] <= keepout[0] and b[1] <= keepout[1] and b[2] >= keepout[2] and b[3] >= keepout[3]:
+            closed.add(obstruction.getBBox().getTechLayer().getName())
+    signal = routing_layers(tech, *SIGNAL_LAYERS)
+    missing = [name for name in signal if name not in closed]
+    check(not missing, f"routing obstructions close the keep-out on {', '.join(signal)}"
+          + (f" (missing {', '.join(missing)})" if missing else ""))
+
+    wires = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        for shape in wire_boxes(wire):
+            if overlaps(shape, keepout):
+                wires.append(net.getName())
+                break
+    check(not wires, f"no signal wire in the keep-out ({len(wires)} nets)")
+
+
+def wire_boxes(wire):
+    decoder = odb.dbWireShapeItr()
+    decoder.begin(wire)
+    while True:
+        shape = odb.dbShape()
+        if not decoder.next(shape):
+            break
+        yield (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
+def routing_layers(tech, low, high):
+    names = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
+    return names[names.index(low):names.index(high) + 1]
+
+
+# ---------------------------------------------------------------------------
+# Pads
+# ---------------------------------------------------------------------------
+def check_pads(block):
+    die = box_of(block.getDieArea())
+    centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
+    for edge, names in PADS.items():
+        places = []
+        missing = []
+        for pad in names:
+            inst = block.findInst(f"u_pad_{pad}")
+            if inst is None or not inst.isPlaced():
+                missing.append(pad)
+                continue
+            b = box_of(inst.getBBox())
+            places.append(((b[0] + b[2]) / 2, (b[1] + b[3]) / 2))
+        check(not missing, f"{edge} pads placed ({len(names) - len(missing)} of {len(names)})")
+        if missing:
+            continue
+        if edge == "north":
+            on_edge = all(y > centre[1] and abs(y - centre[1]) > abs(x - centre[0]) for x, y in places)
+            ordered = all(a[0] < b[0] for a, b in zip(places, places[1:]))
+        elif edge == "south":
+            on_edge = all(y < centre[1] and abs(y - centre[1]) > abs(x - centre[0]) for x, y in places)
+            ordered = all(a[0] < b[0] for a, b in zip(places, places[1:]))
+        elif edge == "west":
+            on_edge = all(x < centre[0] and abs(x - centre[0]) > abs(y - centre[1]) for x, y in places)
+            ordered = all(a[1] > b[1] for a, b in zip(places, places[1:]))
+        else:
+            on_edge = all(x > centre[0] and abs(x - centre[0]) > abs(y - centre[1]) for x, y in places)
+            ordered = all(a[1] > b[1] for a, b in zip(places, places[1:]))
+        check(on_edge, f"{edge} pads on the {edge} edge")
+        check(ordered, f"{edge} pads in the pinout order")
+
+
+# ---------------------------------------------------------------------------
+# Macros and layers
+# ---------------------------------------------------------------------------
+def check_macros(block):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    turned = [f"{inst.getName()} {inst.getOrient()}" for inst in macros if inst.getOrient() not in ORIENTATIONS]
+    check(len(macros) == 10, f"ten macros ({len(macros)} found)")
+    check(not turned, "macro orientations R0 or MX only" + (f" ({', '.join(turned)})" if turned else ""))
+
+
+def check_layers(block, settings):
+    low = settings.get("MIN_ROUTING_LAYER")
+    high = settings.get("MAX_ROUTING_LAYER")
+    check((low, high) == SIGNAL_LAYERS,
+          f"flow routes signals on {low}..{high} (wanted {SIGNAL_LAYERS[0]}..{SIGNAL_LAYERS[1]})")
+    tech = block.getTech()
+    allowed = set(routing_layers(tech, *SIGNAL_LAYERS))
+    names = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
+    above = set(names[names.index(TOP_LAYER) + 1:])
+    stray = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            for swire in net.getSWires():
+                for shape in swire.getWires():
+                    layer = shape.getTechLayer() if not shape.isVia() else None
+                    if layer is not None and layer.getName() in above:
+                        stray.add(f"{net.getName()} on {layer.getName()}")
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder = odb.dbWireShapeItr()
+        decoder.begin(wire)
+        while True:
+            shape = odb.dbShape()
+            if not decoder.next(shape):
+                break
+            if shape.isVia():
+                continue
+            layer = shape.getTechLayer().getName()
+            if layer not in allowed:
+                stray.add(f"{net.getName()} on {layer}")
+    check(not stray, f"no signal wire outside {SIGNAL_LAYERS[0]}..{SIGNAL_LAYERS[1]}, nothing above {TOP_LAYER}"
+          + (f" ({', '.join(sorted(stray)[:5])})" if stray else ""))
+
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+def chain_length(block, index):
+    """Scan flops from scan input buffer i to scan output buffer i, through
+    lockup latches and any buffers that repair put on the chain."""
+    start = block.findInst(f"u_core.u_testctl.u_scan_in_buf_{index}")
+    end = block.findInst(f"u_core.u_testctl.u_scan_out_buf_{index}")
+    if start is None or end is None:
+        return None
+    net = start.findITerm("X").getNet()
+    length = 0
+    seen = set()
+    while net is not None:
+        following = None
+        for pin in net.getITerms():
+            inst = pin.getInst()
+            name = pin.getMTerm().getName()
+            master = inst.getMaster().getName()
+            if inst.getName() == end.getName() and name == "A":
+                return length
+            scan_input = name == "SCD" and inst.findITerm("SCE") is not None
+            latch_input = name == "D" and master.startswith("sg13g2_dllrq")
+            repeater = name == "A" and re.match(r"sg13g2_(buf|dlygate)", master)
+            if scan_input or latch_input or repeater:
+                following = inst
+                break
+        if following is None or following.getName() in seen:
+            return None
+        seen.add(following.getName())
+        if following.findITerm("SCE") is not None:
+            length += 1
+        output = following.findITerm("Q") or following.findITerm("X")
+        net = output.getNet() if output is not None else None
+    return None
+
+
+def check_chains(block, before_scan):
+    lengths = [chain_length(block, index) for index in range(CHAINS)]
+    if all(length is None for length in lengths):
+        if before_scan:
+            print("SKIP scan chains not stitched yet (--before-scan)")
+            return
+        check(False, "scan chains not stitched yet")
+        return
+    broken = [index for index, length in enumerate(lengths) if length is None]
+    check(not broken, f"{CHAINS} chains traced from scan input to scan output (broken: {broken})")
+    traced = [length for length in lengths if length is not None]
+    if traced:
+        check(max(traced) - min(traced) <= CHAIN_SPREAD,
+              f"chain lengths {traced} within {CHAIN_SPREAD} flops of each other")
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True, help="placed database")
+    parser.add_argument("--vars", required=True, help="the flow's vars.sh")
+    parser.add_argument("--before-scan", action="store_true", help="chains are not stitched yet")
+    args = parser.parse_args()
+
+    for path in (args.odb, args.vars):
+        if not os.path.isfile(path):
+            print(f"FAIL {path} is missing")
+            sys.exit(1)
+
+    settings = read_vars(args.vars)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+
+    check_area(block)
+    check_pads(block)
+    check_macros(block)
+    check_layers(block, settings)
+    check_chains(block, args.before_scan)
+
+    if failures:
+        print(f"check_floorplan: FAIL ({len(failures)} of the checks above)")
+        sys.exit(1)
+    print("check_floorplan: PASS")
+
+
+if __name__ == "__main__":
+    main()
