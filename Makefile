@@ -2,6 +2,34 @@
 # Makefile  Build targets of the Lawton-IRB chip
 # ---------------------------------------------------------------------------
 
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+SIGNOFF_CONFIG = signoff/irb_chip.toml
+
+.DEFAULT_GOAL := place
+
+# ===========================================================================
+# Model, cases and bench
+# ===========================================================================
+include model/cases.mk
+include tb/bench.mk
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+# Function checks on the sources, the flow through global placement with its
+# own checks, and the constraints judged early on the placed database.
+.PHONY: ci ci-function ci-early
+
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
 # ===========================================================================
 # Physical flow
 # ===========================================================================

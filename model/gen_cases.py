@@ -18,7 +18,7 @@ import irb_model as irb  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
 
-N_SLOTS = 32
+N_SLOTS = 24
 CLK_NS = 8.51
 BLIND = 300
 

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module irb_chip #(
-    parameter int N_SLOTS = 32
+    parameter int N_SLOTS = 24
 ) (
     input  wire         clk,
     input  wire         rst_n,

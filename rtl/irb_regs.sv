@@ -3,7 +3,7 @@
 // ============================================================================
 
 module irb_regs #(
-  parameter int N_SLOTS = 32
+  parameter int N_SLOTS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
