@@ -76,8 +76,9 @@
       "+test=review +case=review_switch",
       "+test=spi +verilator+rand+reset+2",
       "+test=jtag +verilator+rand+reset+2",
-      "+test=mbist +case=tracks",
-      "+test=mbist_fault +mem_fault=u_hist.u_mem5 +mem_fault_addr=511 +mem_fault_bit=31 +mem_fault_value=0",
+      "+test=mbist +case=throughput",
+      "+test=mbist_fault +mem_fault=all +mem_fault_addr=511 +mem_fault_bit=31 +mem_fault_value=0",
+      "+test=mbist_fault +mem_fault=u_pred.u_bitmap_mem +mem_fault_port=0 +mem_fault_addr=200",
       "+test=resets +case=throughput +verilator+rand+reset+2"
     ]
   },

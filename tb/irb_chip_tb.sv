@@ -1292,13 +1292,15 @@ module irb_chip_tb;
     vout_clk_watch = 1'b1;
     tap_expect_idcode("after trst_n with test_mode back low");
 
-    // In test mode rst_n acts directly, without its synchronizers
+    // In test mode rst_n acts directly, without its synchronizers, which
+    // have released again before test_mode falls
     wait_init_done();
     spi_write(REG_THRESH, 16'h5A5A);
     spi_expect(REG_THRESH, 16'h5A5A, 16'hFFFF, "before a reset in test mode");
     test_mode = 1'b1;
     vout_clk_watch = 1'b0;
     pulse_rst_n(rst_min_ns);
+    clk_wait(10);
     test_mode = 1'b0;
     vout_clk_watch = 1'b1;
     wait_init_done();
@@ -1466,6 +1468,13 @@ module irb_chip_tb;
       after_mbist = 1'b1;
       play_case(case_name);
     end
+
+    // Functional traffic leaves the result of the last run alone
+    mbist_access(1'b0, 1'b0, result);
+    checks++;
+    if (result !== 14'h000C)
+      fail($sformatf("MBIST register after MODE 0 and traffic: expected DONE 1, PASS 1, FAIL 0 (0x000C), seen 0x%04h on tdo",
+                     result));
   endtask
 
   // +mem_fault names one macro, a list joined by colons or "all"
