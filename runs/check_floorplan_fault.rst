@@ -106,3 +106,18 @@ It exited with status 1 and printed these verdict lines.
 The misspelt pin, the turned macro and the cell in the keep-out, which has no
 rail there, were each caught. On the unaltered database with the committed
 constraints the same command passed in all six constraint files.
+
+Utilization below target
+========================
+
+The utilization check passes a figure below 53% only where the core is at
+the least side that the macro rows allow, since the die never grows for the
+macros alone. It was run on a copy of the placed database of commit 6aedf0e
+(``N_SLOTS`` 24) whose core had been widened by 100 um on the west and south
+sides by an odb script outside the repository (``dbBlock.setCoreArea``). It
+failed as it must, while the unaltered database passed at 51.33%.
+
+.. code-block:: text
+
+   FAIL utilization 45.63% (cells 670350 um2, macros 685306 um2, core 1748.32 x 1748.08 um less keep-out 291.39 um), target 53 +- 1%, below target with the core at the macro rows' least side of 1646.08 um
+   check_floorplan: FAIL (3 of the checks above)

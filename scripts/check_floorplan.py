@@ -13,7 +13,7 @@ import odb
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from floorplan import PADS, KEEPOUT_FRACTION, UTILIZATION  # noqa: E402
+from floorplan import PADS, KEEPOUT_FRACTION, UTILIZATION, SITE_Y, minimum_side  # noqa: E402
 
 TOLERANCE     = 0.01
 CHAINS        = 8
@@ -79,10 +79,18 @@ def check_area(block):
             inside.append(inst.getName())
     free = width * height - side * side
     utilization = (cells + macros) / free
-    check(abs(utilization - UTILIZATION) <= TOLERANCE,
-          f"utilization {100 * utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
-          f"core {width:.2f} x {height:.2f} um less keep-out {side:.2f} um), target "
-          f"{100 * UTILIZATION:.0f} +- {100 * TOLERANCE:.0f}%")
+    figures = (f"utilization {100 * utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
+               f"core {width:.2f} x {height:.2f} um less keep-out {side:.2f} um), target "
+               f"{100 * UTILIZATION:.0f} +- {100 * TOLERANCE:.0f}%")
+
+    # Below target only where the macro rows alone set the core side, give or
+    # take the rounding of the side to whole rows
+    if utilization < UTILIZATION - TOLERANCE:
+        least = minimum_side(block)
+        check(width <= least + SITE_Y,
+              f"{figures}, below target with the core at the macro rows' least side of {least:.2f} um")
+    else:
+        check(utilization <= UTILIZATION + TOLERANCE, figures)
     check(abs(width - height) < 4.0, f"core is square within a row ({width:.2f} x {height:.2f} um)")
     die = box_of(block.getDieArea())
     check(die[2] - die[0] == die[3] - die[1], f"die is square ({(die[2] - die[0]) / dbu:.2f} um)")
@@ -218,54 +226,153 @@ def check_layers(block, settings):
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
-def chain_length(block, index):
-    """Scan flops from scan input buffer i to scan output buffer i, through
-    lockup latches and any buffers that repair put on the chain."""
-    start = block.findInst(f"u_core.u_testctl.u_scan_in_buf_{index}")
-    end = block.findInst(f"u_core.u_testctl.u_scan_out_buf_{index}")
-    if start is None or end is None:
-        return None
-    net = start.findITerm("X").getNet()
-    length = 0
-    seen = set()
-    while net is not None:
-        following = None
-        for pin in net.getITerms():
-            inst = pin.getInst()
-            name = pin.getMTerm().getName()
-            master = inst.getMaster().getName()
-            if inst.getName() == end.getName() and name == "A":
-                return length
-            scan_input = name == "SCD" and inst.findITerm("SCE") is not None
-            latch_input = name == "D" and master.startswith("sg13g2_dllrq")
-            repeater = name == "A" and re.match(r"sg13g2_(buf|dlygate)", master)
-            if scan_input or latch_input or repeater:
-                following = inst
-                break
-        if following is None or following.getName() in seen:
-            return None
-        seen.add(following.getName())
-        if following.findITerm("SCE") is not None:
-            length += 1
-        output = following.findITerm("Q") or following.findITerm("X")
-        net = output.getNet() if output is not None else None
+# Synthesis names the SCAN_CTRL register after the core port that it drives
+SCAN_CTRL = ("u_core.u_tap.quiet_q_reg", "u_core.scan_quiet_reg")
+REPEATER = re.compile(r"sg13g2_(buf|dlygate)")
+LOCKUP = re.compile(r"sg13g2_dllrq")
+
+
+def driver_of(net):
+    for pin in net.getITerms():
+        if pin.isOutputSignal():
+            return pin.getInst()
     return None
 
 
+def clock_of(pin):
+    """Clock pad and edge that reach a clock pin through buffers, inverters
+    and clock gates."""
+    inverted = False
+    net = pin.getNet()
+    while net is not None:
+        inst = driver_of(net)
+        if inst is None:
+            return None
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isPad():
+            return inst.getName()[len("u_pad_"):], "fall" if inverted else "rise"
+        if "inv" in name:
+            inverted = not inverted
+            net = inst.findITerm("A").getNet()
+        elif REPEATER.match(name) or "clkbuf" in name:
+            net = inst.findITerm("A").getNet()
+        elif "lgcp" in name:
+            net = inst.findITerm("CLK").getNet()
+        else:
+            return None
+    return None
+
+
+def chain_loads(net, end):
+    """Scan inputs, latch inputs and the scan output that a net reaches
+    through repeaters."""
+    found = []
+    nets = [net]
+    while nets:
+        for pin in nets.pop().getITerms():
+            inst = pin.getInst()
+            name = pin.getMTerm().getName()
+            master = inst.getMaster().getName()
+            if inst.getName() == end and name == "A":
+                found.append(pin)
+            elif name == "SCD" or (name == "D" and LOCKUP.match(master)):
+                found.append(pin)
+            elif name == "A" and REPEATER.match(master):
+                output = inst.findITerm("X")
+                if output.getNet() is not None:
+                    nets.append(output.getNet())
+    return found
+
+
+def trace_chain(block, index):
+    """Flops and lockup latches from scan input buffer i to scan output
+    buffer i, or the reason that the trace stopped."""
+    start = block.findInst(f"u_core.u_testctl.u_scan_in_buf_{index}")
+    end = f"u_core.u_testctl.u_scan_out_buf_{index}"
+    if start is None or block.findInst(end) is None:
+        return None, "scan buffers missing"
+    net = start.findITerm("X").getNet()
+    cells = []
+    seen = set()
+    while True:
+        if net is None:
+            return None, f"open after {cells[-1].getName() if cells else 'the scan input'}"
+        loads = chain_loads(net, end)
+        if len(loads) != 1:
+            return None, f"{len(loads)} chain loads on {net.getName()}"
+        inst = loads[0].getInst()
+        if inst.getName() == end:
+            return cells, ""
+        if inst.getName() in seen:
+            return None, f"loop at {inst.getName()}"
+        seen.add(inst.getName())
+        cells.append(inst)
+        net = inst.findITerm("Q").getNet()
+
+
 def check_chains(block, before_scan):
-    lengths = [chain_length(block, index) for index in range(CHAINS)]
-    if all(length is None for length in lengths):
-        if before_scan:
-            print("SKIP scan chains not stitched yet (--before-scan)")
-            return
-        check(False, "scan chains not stitched yet")
+    traced = [trace_chain(block, index) for index in range(CHAINS)]
+    if all(cells is None for cells, _ in traced) and before_scan:
+        print("SKIP scan chains not stitched yet (--before-scan)")
         return
-    broken = [index for index, length in enumerate(lengths) if length is None]
-    check(not broken, f"{CHAINS} chains traced from scan input to scan output (broken: {broken})")
-    traced = [length for length in lengths if length is not None]
-    if traced:
-        check(max(traced) - min(traced) <= CHAIN_SPREAD,
-              f"chain lengths {traced} within {CHAIN_SPREAD} flops of each other")
+    broken = [f"{index}: {reason}" for index, (cells, reason) in enumerate(traced) if cells is None]
+    check(not broken, f"{CHAINS} chains traced from scan input to scan output"
+          + (f" (broken {'; '.join(broken)})" if broken else ""))
+    chains = [(index, cells) for index, (cells, _) in enumerate(traced) if cells is not None]
+    if not chains:
+        return
+
+    # Register coverage
+    flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SCD") is not None}
+    ctrl = flops & set(SCAN_CTRL)
+    on_chains = {inst.getName() for _, cells in chains for inst in cells if not LOCKUP.match(inst.getMaster().getName())}
+    check(len(ctrl) == 1 and not ctrl & on_chains, f"SCAN_CTRL ({', '.join(sorted(ctrl)) or 'not found'}) on no chain")
+    if not broken:
+        missing = sorted(flops - on_chains - ctrl)
+        check(not missing, "every other scan flop on a chain"
+              + (f" ({len(missing)} off: {', '.join(missing[:3])})" if missing else ""))
+
+    lengths = []
+    unlatched, unclocked, sync_ends, falling_late = [], [], [], []
+    for index, cells in chains:
+        previous = None
+        latch = None
+        rising_seen = False
+        length = 0
+        for inst in cells:
+            if LOCKUP.match(inst.getMaster().getName()):
+                latch = inst
+                continue
+            length += 1
+            clock = clock_of(inst.findITerm("CLK"))
+            if clock is None:
+                unclocked.append(inst.getName())
+                previous, latch = None, None
+                continue
+            if clock[1] == "fall" and rising_seen:
+                falling_late.append(f"{index}: {inst.getName()}")
+            rising_seen = rising_seen or clock[1] == "rise"
+            if previous is not None and previous[1][0] != clock[0]:
+                gate = clock_of(latch.findITerm("GATE_N")) if latch is not None else None
+                if gate != previous[1]:
+                    unlatched.append(f"{index}: {previous[0]} ({previous[1][0]}) to {inst.getName()} ({clock[0]})")
+            previous, latch = (inst.getName(), clock), None
+        lengths.append(length)
+        if previous is not None and "sync_q1" in previous[0]:
+            sync_ends.append(f"{index}: {previous[0]}")
+        print(f"chain {index}: {length} flops, {len(cells) - length} lockup latches")
+
+    check(max(lengths) - min(lengths) <= CHAIN_SPREAD,
+          f"chain lengths {lengths} within {CHAIN_SPREAD} flops of each other")
+    check(not unclocked, "every chain flop clocked from a clock pad"
+          + (f" ({len(unclocked)} not: {', '.join(unclocked[:3])})" if unclocked else ""))
+    check(not unlatched, "lockup latch on the launching clock at every domain change"
+          + (f" ({len(unlatched)} missing: {'; '.join(unlatched[:3])})" if unlatched else ""))
+    check(not sync_ends, "no chain ends on a synchronizer's first stage"
+          + (f" ({'; '.join(sync_ends)})" if sync_ends else ""))
+    check(not falling_late, "no falling-edge flop after a rising-edge one"
+          + (f" ({'; '.join(falling_late[:3])})" if falling_late else ""))
 
 
 # ---------------------------------------------------------------------------
