@@ -52,14 +52,15 @@ ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 OPENROAD = openroad -exit -no_init -threads 6
 PYROAD   = openroad -python -exit -no_init
 
-# Database judged by the checks, and whether chains are stitched in it
+# Database judged by the checks, and --before-scan for one without chains
 CHECK_ODB  ?= 3_3_place_gp.odb
-CHECK_SCAN ?= --before-scan
+CHECK_SCAN ?=
 CHECK_SDC   = flow func shift capture mbist jtag
-TIMED_MODES = func mbist
+TIMED_MODES   = func mbist
+TIMED_CORNERS = slow fast
 
-.PHONY: synth floorplan place ci-flow flow-check floorplan-check placed-timing \
-        layout-image clean-flow
+.PHONY: synth floorplan place cts ci-flow flow-check floorplan-check placed-timing \
+        clocked-timing layout-image clean-flow
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -78,6 +79,10 @@ $(FLOW_PLAN)/floorplan.json: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py
 place: floorplan
 	$(ORFS) place
 	$(MAKE) --no-print-directory placed-timing layout-image
+
+cts: place
+	$(ORFS) cts
+	$(MAKE) --no-print-directory clocked-timing
 
 # ---------------------------------------------------------------------------
 # Continuous integration: through global placement, then the checks
@@ -114,10 +119,27 @@ placed-timing: $(foreach mode,$(TIMED_MODES),$(FLOW_REPORTS)/placed_$(mode)_slow
 $(FLOW_REPORTS)/placed_%_slow.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SDC) flow/report_placed.tcl $(FLOW_VARS)
 	IRB_FLOW=flow IRB_VARS=$(FLOW_TCL_VARS) IRB_MODE=$* IRB_REPORT=$@ IRB_CHECK_ODB=$< $(OPENROAD) flow/report_placed.tcl
 
+# Clock tree timing, one session for each mode and corner
+CLOCKED_REPORTS = $(foreach mode,$(TIMED_MODES),$(foreach corner,$(TIMED_CORNERS),\
+                    $(FLOW_REPORTS)/clocked_$(mode)_$(corner).rpt))
+
+clocked-timing: $(CLOCKED_REPORTS)
+	@for report in $(CLOCKED_REPORTS); do head -2 $$report | tail -1; done
+
+$(FLOW_REPORTS)/clocked_%.rpt: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC) flow/report_clocked.tcl $(FLOW_VARS)
+	IRB_FLOW=flow IRB_VARS=$(FLOW_TCL_VARS) IRB_MODE=$(word 1,$(subst _, ,$*)) \
+	  IRB_CORNER=$(word 2,$(subst _, ,$*)) IRB_REPORT=$@ IRB_CHECK_ODB=$< \
+	  $(OPENROAD) flow/report_clocked.tcl
+
 layout-image: $(FLOW_WORK)/irb_chip_placed.png
 
 $(FLOW_WORK)/irb_chip_placed.png: $(FLOW_RESULTS)/3_place.odb flow/save_image.tcl
 	IRB_IMAGE_ODB=$< IRB_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/save_image.tcl
+
+# Small picture for the README, scaled down by this target from the full one
+doc-image: $(FLOW_WORK)/irb_chip_placed.png
+	mkdir -p doc/images
+	convert $< -resize 560x560 doc/images/irb_chip_placed.png
 
 clean-flow:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_OBJECTS) $(FLOW_PLAN) \

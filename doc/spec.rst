@@ -514,3 +514,86 @@ Instance                       Macro                               Use
 The 512x32 read path takes 6.4 ns of the 8.51 ns period at the slow corner, so
 every read-data register is placed at its macro's pins and only the test
 bypass multiplexer and the scan multiplexer stand before it.
+
+9. Floorplan and power
+======================
+
+9.1 Outline
+-----------
+
+The die is square and core-limited. Utilization is taken as standard cells
+and macros, fill and decap excluded, over the core area less the keep-out.
+The core side is the larger of the side that gives 53% at placement and the
+least side that holds the macro rows. The derivation for ``N_SLOTS`` 24 is
+given below (floorplan script, synthesis of commit 6aedf0e).
+
+=======================================  ==================
+Item                                     Value
+=======================================  ==================
+Macro area, ten SRAMs                    685,306 um2
+Standard cells after synthesis           540,054 um2
+Standard cells after the scan swap       612,079 um2
+Placement growth allowed                 1.09
+Core side for 53%                        1,620.1 um
+Least core side for the macro rows       1,646.1 um
+Core, whole rows and sites               1,648.32 x 1,648.08 um
+Keep-out, one sixth of the core width    274.72 um square
+Pad ring space on each side              362.88 um
+Die                                      2,375 um square
+Utilization at placement                 51.33%
+=======================================  ==================
+
+The macro rows set the core, so utilization at placement is below 53%. The
+clock tree and hold repair raise it before the outline is fixed at RTL
+freeze. The ring space holds the seal ring, the 70 um bond pads, the 180 um
+pad cells and the core ring. An edge takes up to 25 pad cells between its
+180 um corners at the 80 um pad width, and the busiest edges hold 21.
+
+9.2 Macros
+----------
+
+The six history memories form two rows of three along the north and south
+core edges, R0 on the north side and MX on the south side, so that every
+macro's pins face the middle band and no macro is turned by 90 degrees. The
+south row ends west of the keep-out. The descriptor memory and the bitmap
+memory lie below the north row at its west and east ends, and the record and
+histogram memories above the south row at its west end. Macros keep 40 um
+channels between them, 60 um in front of their pin edges, and 10 um halos.
+
+9.3 Power grid
+--------------
+
+The core ring is on TopMetal1 and TopMetal2, 10 um wide with 6 um between
+rings, and is joined to the core supply pads. The grid has the layers given
+below.
+
+==========  ========  =========  ============================================
+Layer       Width     Pitch      Use
+==========  ========  =========  ============================================
+Metal1      0.44 um   row        Cell rails
+Metal5      1.6 um    37.8 um    Straps over the cells
+Metal5      2.0 um    15.0 um    Straps over each SRAM, to its Metal4 pins
+TopMetal1   6.0 um    50.4 um    Straps
+TopMetal2   10.0 um   100.8 um   Straps, 40.4 um apart, beyond rule TM2.bR
+==========  ========  =========  ============================================
+
+Signals route on Metal2 to Metal5, and no wire lies above TopMetal2.
+
+10. Timing budget
+=================
+
+The targets are taken at the slow corner (1.08 V, 125 C), hold also at the
+fast corner, with 5% derates early and late on cells and nets. The setup
+uncertainty is 0.26 ns on ``clk`` and 0.6 ns on ``smp_clk``, ``vout_clk`` and
+``tck``, and the hold uncertainty 0.05 ns. Video in has an input delay of 0
+to 9 ns against ``smp_clk`` at its pad, and video out an output delay of 0 to
+8 ns against ``vout_clk`` at its pad, into 10 pF. The other clocked ports
+have a quarter of their clock's period outside the chip. The SPI pins and
+the resets are asynchronous and bounded by ``set_max_delay`` of one core
+period, as is every crossing between clocks.
+
+The paths that set the clock are the SRAM read registers, the association
+array's first stage (the arrival compared with every window, the lowest
+match picked, and that slot's PRI and error selected), its second stage
+(each slot's three-operand add for the claim or close), and the histogram
+read-modify-write. A scan flip-flop costs about 0.18 ns on each path.
