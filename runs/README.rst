@@ -1,0 +1,22 @@
+.. ===========================================================================
+.. README.rst  Table of flow runs
+.. ===========================================================================
+
+=============
+Run table
+=============
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner in the ``func`` mode, with ideal clocks before the clock tree; hold is
+the worst hold slack with ideal clocks, which the clock tree and hold repair
+change. Cell area counts standard cells without fill. Runs that were made
+on intermediate RTL by the flow's development are left out; the records
+below each run give the detail.
+
+========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================
+Commit    Slots    Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC    Cells um2    Record
+========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================
+95302ba   32       placement     -1.119    -277.7     -0.705    n/a       n/a    n/a          ``claim_path.rst``
+8a862eb   32       placement     +0.024    0          -0.687    n/a       n/a    n/a          ``claim_path.rst``
+6aedf0e   24       placement     +0.048    0          -0.700    n/a       n/a    670,350      ``slots.rst``
+========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================
