@@ -626,6 +626,96 @@ def case_review_switch():
                 presets=[((1 << 24) - w) for w in range(20000, 30000, 64)])
 
 
+def case_slots():
+    # A PRI of 999 words against 2,331-word sweeps moves every pulse by a
+    # third of the PRI from one sweep to the next. The interferers' phases
+    # all lie within that third, so no pulse meets a pulse of the two
+    # previous sweeps. HIST_CFG takes differences from 996 to 1,023 words
+    # only, and interferers that start together are more than 24 words
+    # apart in phase, so no difference between two of them spawns a track.
+    length = 2331
+    count = 18
+    pri = 999
+    sweeps = standard_sweeps(count, length)
+    rng = random.Random(61)
+    total = N_SLOTS + 2
+    phases = [(25 * index) // 2 for index in range(total)]
+    begin = 2 * length + 400
+    stop = 9 * length
+    stopped = set(range(2, 13, 2)) | set(range(3, 14, 2))
+    sources = []
+    for index in range(total):
+        first = begin + phases[index] + (0 if index % 2 == 0 else 3 * pri)
+        sources.append(Interferer(first, pri, rng.randint(2, 5), rng.randint(6000, 9000),
+                                  stop=stop if index in stopped else None))
+    for index in range(3, 14, 2):
+        sources.append(Interferer(13 * length + 400 + phases[index], pri, rng.randint(2, 5),
+                                  rng.randint(6000, 9000)))
+    words, position = build_stream(sweeps, sources, seed=67)
+    config = settings(ALL_ON, SPAWN_THR=0x0001, HIST_CFG=0xF902)
+    plan = STATUS_PLAN + [("records", "all")]
+    summary = [
+        "Slots: eighteen 2,331-cell sweeps, cells 0 to 299 invalid, and %d" % total,
+        "interferers with a PRI of 999 words in two groups that start three PRIs",
+        "apart. Every slot takes a track, and two spawns are skipped while all",
+        "slots are valid. Twelve interferers stop at sweep 9 and their tracks in",
+        "slots 1 to 6 and 14 to 19 are dropped by misses. The skipped interferers",
+        "spawn into slots 1 and 2, and six new interferers from sweep 13 on spawn",
+        "into six more of the freed slots. The record of every slot is read back.",
+    ]
+    return Case("slots", summary, words, position, config, plan,
+                timings=normal_timings(20.0 / CLK_NS),
+                presets=presets_around(0x52))
+
+
+def case_bitmap_fill():
+    # Short sweeps stop the clear of the next bitmap early, so the current
+    # bitmap of the fourth sweep still holds the zeros of the memory fill in
+    # its upper words.
+    sweeps = [Sweep(32, [(0, 31)]) for _ in range(3)] + [Sweep(2100, [(0, 2047)])]
+    words, position = build_stream(sweeps, [], seed=53)
+    config = [(irb.CTRL, irb.PRED_EN)]
+    plan = [("read", irb.TRACKS), ("read", irb.SWEEP_LO), ("read", irb.SWEEP_HI),
+            ("read", irb.QUEUE)]
+    summary = [
+        "Bitmap fill: three sweeps of 32 words, then one of 2,100 words with",
+        "every cell valid, right after a reset. CTRL sets PRED_EN alone. The",
+        "predictor cannot finish the clear of the next bitmap within a 32-word",
+        "sweep, so the fourth sweep reads words of the bitmap that only the",
+        "memory fill has written. No cell may be blanked. STATUS is not checked,",
+        "because the short sweeps set PRED_LATE.",
+    ]
+    return Case("bitmap_fill", summary, words, position, config, plan, timings=[],
+                presets=presets_around(0x3D))
+
+
+def case_long_pri():
+    length = 2200
+    sweeps = standard_sweeps(19, length)
+    sources = [
+        Interferer(2 * length + 400, 4 * length, 3, 7000, stop=14 * length),
+        Interferer(9 * length + 1450, 20 * length, 300, 6000),
+    ]
+    words, position = build_stream(sweeps, sources, seed=59)
+    config = settings(irb.DET_EN | irb.PRED_EN | irb.TRK_EN, SPAWN_THR=0x0000,
+                      TRK_CFG=0x0000, HIST_CFG=0x8006)
+    plan = STATUS_PLAN + [("records", [0, 1])]
+    summary = [
+        "Long PRI: nineteen 2,200-cell sweeps, cells 0 to 299 invalid, and one",
+        "interferer with a PRI of 8,800 words, four sweeps, at cell 400.",
+        "SPAWN_THR and TRK_CFG are 0, so that the second pulse spawns a track,",
+        "the third confirms it and the first observed miss drops it. HIST_CFG",
+        "sets SHIFT 6 and MIN_BIN 128. BLANK_EN is clear, so only the predicted",
+        "pulse of the sweep at word 30,800 is blanked. The interferer stops",
+        "after it and the track is dropped at its next window. A single pulse",
+        "of 300 words at cell 1450 of sweep 9 gives a run that ends with its",
+        "255th word and a second descriptor for the rest.",
+    ]
+    return Case("long_pri", summary, words, position, config, plan,
+                timings=normal_timings(20.0 / CLK_NS),
+                presets=presets_around(0x44))
+
+
 # =============================================================================
 # Files
 # =============================================================================
@@ -685,7 +775,8 @@ def write_case(case, outputs, core, checks, preset, variants):
 
 def main():
     builders = [case_workload, case_throughput, case_tracks, case_review_wide,
-                case_review_sparse, case_review_switch, case_spi]
+                case_review_sparse, case_review_switch, case_spi, case_slots, case_bitmap_fill,
+                case_long_pri]
     if len(sys.argv) > 1:
         builders = [b for b in builders if b.__name__[5:] in sys.argv[1:]]
     for builder in builders:

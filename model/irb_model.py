@@ -323,14 +323,20 @@ class Core:
         if active:
             p1 = self.history[(self.current - 1) % 3][cell]
             p2 = self.history[(self.current - 2) % 3][cell]
-            if p1 is None or p2 is None:
-                raise ModelError("active cell %d at T=%06X reads unwritten history"
-                                 % (cell, t))
-            mean = (p1 + p2) >> 1
-            thresh = self.regs[THRESH]
-            flag = bool(ctrl & DET_EN) and x > p1 + thresh and x > p2 + thresh
+
+            # unwritten history matters only where the flag or the mean uses it
+            known = p1 is not None and p2 is not None
+            if ctrl & DET_EN:
+                if not known:
+                    raise ModelError("active cell %d at T=%06X reads unwritten history"
+                                     % (cell, t))
+                thresh = self.regs[THRESH]
+                flag = x > p1 + thresh and x > p2 + thresh
             if (flag and ctrl & BLANK_EN) or (self.bitmap[cell] and ctrl & PRED_EN):
-                out = mean
+                if not known:
+                    raise ModelError("blanked cell %d at T=%06X reads unwritten history"
+                                     % (cell, t))
+                out = (p1 + p2) >> 1
         if in_range and valid:
             self.history[self.current][cell] = x
         if flag:

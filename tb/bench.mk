@@ -28,13 +28,13 @@ BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB)
 BENCH_PERIOD_NS ?= 8.51
 BENCH_RUNS      := test=workload \
                    test=throughput \
-                   test=tracks \
+                   test=tracks,case=tracks:slots \
                    test=review,case=review_wide \
-                   test=review,case=review_sparse \
+                   test=review,case=review_sparse:long_pri \
                    test=review,case=review_switch \
                    test=spi,verilator+rand+reset+2 \
                    test=jtag,verilator+rand+reset+2 \
-                   test=mbist,case=throughput \
+                   test=mbist,case=bitmap_fill:throughput \
                    test=mbist_fault,mem_fault=all,mem_fault_addr=511,mem_fault_bit=31,mem_fault_value=0 \
                    test=mbist_fault,mem_fault=u_pred.u_bitmap_mem,mem_fault_port=0,mem_fault_addr=200 \
                    test=resets,case=throughput,verilator+rand+reset+2

@@ -787,6 +787,28 @@ module irb_chip_tb;
     return fallback;
   endfunction
 
+  // +case may name several cases joined by colons
+  function automatic void split_cases(input string list, ref string names[$]);
+    int first = 0;
+    names.delete();
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ":") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // Each case after the first starts from a fresh rst_n, as the model does
+  task automatic play_cases(input string list);
+    string names[$];
+    split_cases(list, names);
+    foreach (names[i]) begin
+      if (i > 0)
+        pulse_rst_n(rst_min_ns);
+      play_case(names[i]);
+    end
+  endtask
+
   // ==========================================================================
   // test=workload
   // ==========================================================================
@@ -864,17 +886,27 @@ module irb_chip_tb;
   // test=tracks
   // ==========================================================================
   task automatic test_tracks();
+    string names[$];
+
+    split_cases(case_or("tracks"), names);
+    foreach (names[i]) begin
+      case_name = names[i];
+      if (i > 0)
+        pulse_rst_n(rst_min_ns);
+      play_case(case_name);
+      check_slot_records();
+    end
+  endtask
+
+  // The live bits of every slot's record against the slot counts, and the
+  // whole record of some slots beyond N_SLOTS
+  task automatic check_slot_records();
     logic [15:0] slots;
     logic [15:0] tracks;
     logic [15:0] word [4];
     int          valid_count;
     int          confirmed_count;
 
-    case_name = case_or("tracks");
-    play_case(case_name);
-
-    // The live bits of every slot's record against the slot counts, and the
-    // whole record of some slots beyond N_SLOTS
     spi_read(REG_SLOTS, slots);
     spi_read(REG_TRACKS, tracks);
     valid_count     = 0;
@@ -886,18 +918,18 @@ module irb_chip_tb;
       checks++;
       if (slot >= slots) begin
         if ({word[3], word[2], word[1], word[0]} != 64'h0)
-          fail($sformatf("tracks: slot %0d at or above N_SLOTS=%0d reads 0x%04h%04h%04h%04h, not zero",
-                         slot, slots, word[3], word[2], word[1], word[0]));
+          fail($sformatf("%s: slot %0d at or above N_SLOTS=%0d reads 0x%04h%04h%04h%04h, not zero",
+                         case_name, slot, slots, word[3], word[2], word[1], word[0]));
       end else begin
         valid_count     += word[3][15];
         confirmed_count += word[3][15] & word[3][14];
       end
     end
     if (tracks[7:0] != valid_count || tracks[15:8] != confirmed_count)
-      fail($sformatf("tracks: TRACKS 0x%04h, but the records show %0d valid and %0d confirmed slots",
-                     tracks, valid_count, confirmed_count));
+      fail($sformatf("%s: TRACKS 0x%04h, but the records show %0d valid and %0d confirmed slots",
+                     case_name, tracks, valid_count, confirmed_count));
     if (confirmed_count == 0)
-      fail("tracks: no slot is confirmed at the end of the case");
+      fail({case_name, ": no slot is confirmed at the end of the case"});
   endtask
 
   // ==========================================================================
@@ -908,7 +940,7 @@ module irb_chip_tb;
       fail("review: no +case=<folder> given");
       return;
     end
-    play_case(case_name);
+    play_cases(case_name);
   endtask
 
   // ==========================================================================
@@ -1161,6 +1193,7 @@ module irb_chip_tb;
     logic [3:0]  captured;
     logic [13:0] mbist;
     logic [63:0] value;
+    logic [15:0] id_value;
     bit          out_bit;
 
     allow_ns(2.0e6);
@@ -1306,6 +1339,30 @@ module irb_chip_tb;
     wait_init_done();
     spi_expect(REG_THRESH, 16'h0400, 16'hFFFF, "after rst_n in test mode");
     spi_expect(REG_ID, CHIP_ID, 16'hFFFF, "after test mode");
+
+    // While rst_n is held low in test mode, both domains are in reset at
+    // once: the SPI port ignores a read and the video outputs stay low
+    test_mode = 1'b1;
+    vout_clk_watch = 1'b0;
+    rst_n = 1'b0;
+    clk_wait(4);
+    drive_word({14'h0, 1'b1, 1'b1, 16'hFF5A});
+    spi_read(REG_ID, id_value);
+    checks++;
+    if (id_value !== 16'h0)
+      fail($sformatf("SPI read of ID while rst_n is held in test mode: expected 0, seen 0x%04h on spi_miso",
+                     id_value));
+    checks++;
+    if ({vout_sos, vout_valid, vout_data[15:8]} !== 10'h0)
+      fail($sformatf("vout_sos, vout_valid, vout_data[15:8] read 0x%03h while rst_n is held in test mode",
+                     {vout_sos, vout_valid, vout_data[15:8]}));
+    drive_word(32'h0);
+    rst_n = 1'b1;
+    clk_wait(10);
+    test_mode = 1'b0;
+    vout_clk_watch = 1'b1;
+    wait_init_done();
+    spi_expect(REG_ID, CHIP_ID, 16'hFFFF, "after rst_n held in test mode");
   endtask
 
   task automatic scan_quiet(input bit quiet);
@@ -1428,8 +1485,19 @@ module irb_chip_tb;
   task automatic test_mbist();
     logic [13:0] result;
     bit          done;
+    string       names[$];
 
+    // With two cases or more the first one runs before MBIST, so the
+    // read-data registers hold functional data when the March starts. MBIST
+    // keeps the registers, so that case's W1C flags are cleared here.
     allow_ns(3.0e6);
+    if ($value$plusargs("case=%s", case_name))
+      split_cases(case_name, names);
+    if (names.size() > 1) begin
+      play_case(names[0]);
+      names.pop_front();
+      spi_write(REG_STATUS, 16'h001C);
+    end
     wait_init_done();
     mbist_start();
 
@@ -1464,9 +1532,9 @@ module irb_chip_tb;
     mbist_end();
     spi_expect(REG_THRESH, 16'h1357, 16'hFFFF, "after MBIST");
     spi_write(REG_THRESH, 16'h0400);
-    if ($value$plusargs("case=%s", case_name)) begin
+    foreach (names[i]) begin
       after_mbist = 1'b1;
-      play_case(case_name);
+      play_case(names[i]);
     end
 
     // Functional traffic leaves the result of the last run alone
