@@ -254,22 +254,21 @@ starts the memory fill.
 The effect of each reset on each domain and its minimum length are given
 below.
 
-=====================  ==========================================  ============================
-Reset                  Effect                                      Minimum length
-=====================  ==========================================  ============================
-``rst_n``              Clears the ``clk`` and ``smp_clk`` domains:  4 cycles of the slower of
-                       both FIFOs, the video pipeline, the track     ``clk`` and ``smp_clk``
-                       state, the registers, the SPI port and the   (80 ns at 50 MHz)
-                       MBIST engine and its result. The fill runs
-                       after it. Memories keep their contents
-                       until the fill.
-``trst_n``             Clears the TAP alone: Test-Logic-Reset,     1 ``tck`` cycle (50 ns)
-                       IDCODE, MODE and START 0, QUIET 0. Clearing
-                       MODE ends MBIST mode in the core.
-MBIST mode             Holds the ``clk`` functional units in       The mode lasts until MODE
-                       reset and the input FIFO's write side.      is cleared
-                       Registers and the SPI port keep working.
-=====================  ==========================================  ============================
+============  ===================================================  ==========================
+Reset         Effect                                               Minimum length
+============  ===================================================  ==========================
+``rst_n``     Clears the ``clk`` and ``smp_clk`` domains: both     4 cycles of the slower of
+              FIFOs, the video pipeline, the track state, the      ``clk`` and ``smp_clk``
+              registers, the SPI port, and the MBIST engine and    (80 ns at 50 MHz)
+              its result. The fill runs after it. Memories keep
+              their contents until the fill.
+``trst_n``    Clears the TAP alone: Test-Logic-Reset, IDCODE,      1 ``tck`` cycle (50 ns)
+              MODE and START 0, QUIET 0. Clearing MODE ends
+              MBIST mode in the core.
+MBIST mode    Holds the ``clk`` functional units in reset and      Lasts until MODE is
+              the input FIFO's write side. Registers and the SPI   cleared
+              port keep working.
+============  ===================================================  ==========================
 
 After ``rst_n`` rises, the ``clk`` domain leaves reset on the second rising
 edge of ``clk``, and the ``smp_clk`` domain on the second rising edge of

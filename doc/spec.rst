@@ -501,15 +501,15 @@ The ten macros are the kit's BIST variants. Each sits behind a wrapper that
 ties ``*_DLY`` to 1, holds the read-data register with its test bypass, and
 moves the macro between its functional and BIST ports.
 
-=============================  ==================================  ===================================
-Instance                       Macro                               Use
-=============================  ==================================  ===================================
-``u_hist.u_mem0`` to ``u_mem5``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``  Sweep history, three sweeps
-``u_trk.u_desc_mem``           ``RM_IHPSG13_1P_256x48_c2_bm_bist``  Descriptor queue and history
-``u_trk.u_rec_mem``            ``RM_IHPSG13_1P_64x64_c2_bm_bist``   Track records
-``u_trk.u_pri_mem``            ``RM_IHPSG13_1P_256x16_c2_bm_bist``  PRI histogram
-``u_pred.u_bitmap_mem``        ``RM_IHPSG13_2P_256x16_c2_bm_bist``  Current and next bitmaps
-=============================  ==================================  ===================================
+===================================  ====================================  ==============================
+Instance                             Macro                                 Use
+===================================  ====================================  ==============================
+``u_hist.u_mem0`` to ``u_mem5``      ``RM_IHPSG13_1P_512x32_c2_bm_bist``   Sweep history, three sweeps
+``u_trk.u_desc_mem``                 ``RM_IHPSG13_1P_256x48_c2_bm_bist``   Descriptor queue and history
+``u_trk.u_rec_mem``                  ``RM_IHPSG13_1P_64x64_c2_bm_bist``    Track records
+``u_trk.u_pri_mem``                  ``RM_IHPSG13_1P_256x16_c2_bm_bist``   PRI histogram
+``u_pred.u_bitmap_mem``              ``RM_IHPSG13_2P_256x16_c2_bm_bist``   Current and next bitmaps
+===================================  ====================================  ==============================
 
 The 512x32 read path takes 6.4 ns of the 8.51 ns period at the slow corner, so
 every read-data register is placed at its macro's pins and only the test
