@@ -35,18 +35,19 @@ TAIL_WORDS = 65536
 # =============================================================================
 
 class Interferer:
-    def __init__(self, first, pri, width, amplitude, stop=None):
+    def __init__(self, first, pri, width, amplitude, stop=None, jitter=None):
         self.first = Fraction(first)
         self.pri = Fraction(pri)
         self.width = width
         self.amplitude = amplitude
         self.stop = stop
+        self.jitter = jitter or {}
 
     def starts(self, length):
         end = length if self.stop is None else min(self.stop, length)
         k = 0
         while True:
-            start = math.floor(self.first + k * self.pri)
+            start = math.floor(self.first + k * self.pri) + self.jitter.get(k, 0)
             if start >= end:
                 return
             yield start
@@ -716,6 +717,86 @@ def case_long_pri():
                 presets=presets_around(0x44))
 
 
+def case_sweep_start():
+    # The two sweeps before HIST_READY are longer than the rest, and later
+    # sweeps write cells 0 to 649 only. The cell just past the end of any
+    # later sweep therefore keeps the noise of the early sweeps.
+    lengths = [1000, 1000, 800, 700, 900, 750, 850, 700, 800, 950, 800, 900, 700, 850]
+    sweeps = [Sweep(length, [(0, 999 if index < 2 else 649)])
+              for index, length in enumerate(lengths)]
+    extra = [0] * sum(lengths)
+    base = 0
+    for index, length in enumerate(lengths):
+        for cell in range(3):
+            extra[base + cell] += 3000 + 1600 * index
+        base += length
+    words, position = build_stream(sweeps, [], seed=71, extra=extra)
+    config = settings(irb.DET_EN | irb.BLANK_EN)
+
+    def require(core):
+        if core.flags != 3 * (len(lengths) - 2):
+            raise irb.ModelError("sweep_start: %d flagged cells" % core.flags)
+
+    plan = STATUS_PLAN
+    summary = [
+        "Sweep start: two sweeps of 1,000 cells with every cell valid, then",
+        "twelve sweeps of 700 to 950 cells with valid cells 0 to 649, so that the",
+        "sos word is an active cell. A pulse over cells 0 to 2 of every sweep",
+        "rises by 1,600 from one sweep to the next. It is flagged against both",
+        "previous sweeps, and the sos word is blanked with the mean of the two",
+        "previous pulses. Only the detector acts (DET_EN and BLANK_EN), so no",
+        "claim, spawn or drop can fall in the first cells of a sweep.",
+    ]
+    return Case("sweep_start", summary, words, position, config, plan,
+                timings=normal_timings(20.0 / CLK_NS),
+                presets=presets_around(0x63), require=require)
+
+
+def case_long_slot():
+    # All five interferers share a PRI of seven sweeps and start one sweep
+    # apart. HIST_CFG takes differences from 14,656 to 16,383 words only, so
+    # a difference between two interferers is either below that range or
+    # above it, and each second pulse spawns the track of its own source.
+    length = 2100
+    pri = 7 * length
+    sweeps = standard_sweeps(28, length)
+    sources = [Interferer((2 + index) * length + 500 + 200 * index, pri, width, amplitude)
+               for index, (width, amplitude) in enumerate([(3, 7000), (2, 6500), (4, 8000),
+                                                            (3, 7500)])]
+    early = 6 * length + 1300 + 2 * pri - 2
+    sources.append(Interferer(6 * length + 1300, pri, 3, 9000, jitter={2: -2}))
+    words, position = build_stream(sweeps, sources, seed=73)
+    config = settings(ALL_ON, SPAWN_THR=0x0001, TRK_CFG=0x0042, HIST_CFG=0xE506)
+
+    def require(core):
+        spawns = [(e[2], e[4]) for e in core.events if e[1] == "spawn"]
+        if spawns != [(index, pri) for index in range(5)]:
+            raise irb.ModelError("long_slot: spawns %s" % spawns)
+        claims = [e[4] for e in core.events if e[1] == "claim" and e[2] == 4]
+        if len(claims) != 2 or claims[0] != -2:
+            raise irb.ModelError("long_slot: claim errors of slot 4 %s" % claims)
+
+    plan = STATUS_PLAN + [("records", list(range(6)))]
+    summary = [
+        "Long PRI in slot 4: twenty-eight 2,100-cell sweeps, cells 0 to 299",
+        "invalid, and five interferers with a PRI of 14,700 words, seven sweeps,",
+        "that start one sweep apart. SPAWN_THR is 1 and HIST_CFG sets SHIFT 6 and",
+        "MIN_BIN 229, so that only differences of 14,656 to 16,383 words count and",
+        "every second pulse spawns the track of its own interferer, in slots 0",
+        "to 4. The third pulse of the last interferer comes two words early, so",
+        "the first claim of slot 4 refines a PRI of more than 2^13 words by a",
+        "negative error. The fourth pulse must be claimed in the window that the",
+        "refined PRI places.",
+    ]
+    # The claim centre of the early pulse is summed in carry-save form from
+    # its arrival, the PRI and the error. Only a preset that leaves bit 13 of
+    # that arrival clear makes the sum depend on the carry of the PRI's bit 13.
+    presets = [p for p in presets_around(0x6B) if not (p + early) & 0x2000]
+    return Case("long_slot", summary, words, position, config, plan,
+                timings=normal_timings(20.0 / CLK_NS),
+                presets=presets, require=require)
+
+
 # =============================================================================
 # Files
 # =============================================================================
@@ -776,7 +857,7 @@ def write_case(case, outputs, core, checks, preset, variants):
 def main():
     builders = [case_workload, case_throughput, case_tracks, case_review_wide,
                 case_review_sparse, case_review_switch, case_spi, case_slots, case_bitmap_fill,
-                case_long_pri]
+                case_long_pri, case_sweep_start, case_long_slot]
     if len(sys.argv) > 1:
         builders = [b for b in builders if b.__name__[5:] in sys.argv[1:]]
     for builder in builders:

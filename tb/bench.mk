@@ -29,9 +29,9 @@ BENCH_PERIOD_NS ?= 8.51
 BENCH_RUNS      := test=workload \
                    test=throughput \
                    test=tracks,case=tracks:slots \
-                   test=review,case=review_wide \
+                   test=review,case=review_wide:sweep_start \
                    test=review,case=review_sparse:long_pri \
-                   test=review,case=review_switch \
+                   test=review,case=review_switch:long_slot \
                    test=spi,verilator+rand+reset+2 \
                    test=jtag,verilator+rand+reset+2 \
                    test=mbist,case=bitmap_fill:throughput \
