@@ -60,7 +60,7 @@ TIMED_MODES   = func mbist
 TIMED_CORNERS = slow fast
 
 .PHONY: synth floorplan place cts ci-flow flow-check floorplan-check placed-timing \
-        clocked-timing layout-image clean-flow
+        clocked-timing scan-sim layout-image clean-flow
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -111,7 +111,7 @@ floorplan-check: $(FLOW_VARS)
 	$(PYROAD) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/$(CHECK_ODB) --vars $(FLOW_VARS) $(CHECK_SCAN)
 
 # ---------------------------------------------------------------------------
-# Placed timing and picture
+# Placed and clock tree timing
 # ---------------------------------------------------------------------------
 placed-timing: $(foreach mode,$(TIMED_MODES),$(FLOW_REPORTS)/placed_$(mode)_slow.rpt)
 	@for mode in $(TIMED_MODES); do head -2 $(FLOW_REPORTS)/placed_$${mode}_slow.rpt | tail -1; done
@@ -131,6 +131,17 @@ $(FLOW_REPORTS)/clocked_%.rpt: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC) flow/report
 	  IRB_CORNER=$(word 2,$(subst _, ,$*)) IRB_REPORT=$@ IRB_CHECK_ODB=$< \
 	  $(OPENROAD) flow/report_clocked.tcl
 
+# ---------------------------------------------------------------------------
+# Scan shift simulation on a netlist of the stitched database
+# ---------------------------------------------------------------------------
+SIM_ODB ?= 3_place.odb
+
+scan-sim: $(FLOW_RESULTS)/$(SIM_ODB)
+	$(PYROAD) scripts/scan_shift_sim.py --odb $< --out build/scan_sim/$(FLOW_VARIANT)
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
 layout-image: $(FLOW_WORK)/irb_chip_placed.png
 
 $(FLOW_WORK)/irb_chip_placed.png: $(FLOW_RESULTS)/3_place.odb flow/save_image.tcl

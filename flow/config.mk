@@ -83,13 +83,23 @@ export MAX_ROUTING_LAYER  = Metal5
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(IRB_FLOW)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL  = $(IRB_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(IRB_FLOW)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL  = $(IRB_FLOW)/repair_detailed.tcl
 
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.05
 export TNS_END_PERCENT        = 100
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster
+# holds at most 8 sinks and the trunk is buffered every 100 um.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(IRB_FLOW)/repair_clocked.tcl
 
 # ---------------------------------------------------------------------------
 # Stage inputs
@@ -100,6 +110,7 @@ $(IRB_RESULTS)/clock_period.txt: $(wildcard $(IRB_CONSTRAINTS)/irb_chip_*.sdc)
 $(IRB_RESULTS)/1_2_yosys.v: $(IRB_FLOW)/synth.tcl
 $(IRB_RESULTS)/2_1_floorplan.odb: $(IRB_FLOW)/keep_test_cells.tcl $(IRB_FLOW)/scan_swap.tcl
 $(IRB_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
-$(IRB_RESULTS)/3_3_place_gp.odb: $(IRB_FLOW)/connect_supplies.tcl
+$(IRB_RESULTS)/3_3_place_gp.odb: $(IRB_FLOW)/scan_stitch.tcl $(IRB_FLOW)/connect_supplies.tcl
 $(IRB_RESULTS)/3_4_place_resized.odb: $(IRB_FLOW)/repair_placed.tcl
 $(IRB_RESULTS)/3_5_place_dp.odb: $(IRB_FLOW)/repair_detailed.tcl
+$(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/repair_clocked.tcl $(IRB_CONSTRAINTS)/irb_chip_flow.sdc

@@ -228,6 +228,8 @@ def check_layers(block, settings):
 # ---------------------------------------------------------------------------
 # Synthesis names the SCAN_CTRL register after the core port that it drives
 SCAN_CTRL = ("u_core.u_tap.quiet_q_reg", "u_core.scan_quiet_reg")
+# The scan inputs are timed on smp_clk, the clock of the vin_data pads
+INPUT_CLOCK = ("smp_clk", "rise")
 REPEATER = re.compile(r"sg13g2_(buf|dlygate)")
 LOCKUP = re.compile(r"sg13g2_dllrq")
 
@@ -352,11 +354,17 @@ def check_chains(block, before_scan):
                 continue
             if clock[1] == "fall" and rising_seen:
                 falling_late.append(f"{index}: {inst.getName()}")
+
+            # A rising-edge head outside the inputs' clock counts as a
+            # crossing from the scan input
+            launch = previous
+            if length == 1 and clock[1] == "rise" and clock[0] != INPUT_CLOCK[0]:
+                launch = ("the scan input", INPUT_CLOCK)
             rising_seen = rising_seen or clock[1] == "rise"
-            if previous is not None and previous[1][0] != clock[0]:
+            if launch is not None and launch[1][0] != clock[0]:
                 gate = clock_of(latch.findITerm("GATE_N")) if latch is not None else None
-                if gate != previous[1]:
-                    unlatched.append(f"{index}: {previous[0]} ({previous[1][0]}) to {inst.getName()} ({clock[0]})")
+                if gate != launch[1]:
+                    unlatched.append(f"{index}: {launch[0]} ({launch[1][0]}) to {inst.getName()} ({clock[0]})")
             previous, latch = (inst.getName(), clock), None
         lengths.append(length)
         if previous is not None and "sync_q1" in previous[0]:

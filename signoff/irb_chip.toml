@@ -89,6 +89,14 @@ stage  = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis"
 
 # ---------------------------------------------------------------------------
+# Lockup latches of the scan chains
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches, added by flow/scan_stitch.tcl where a scan chain passes from one clock domain to another, hold the shifted bit for half a cycle"
+
+# ---------------------------------------------------------------------------
 # Power workload
 # ---------------------------------------------------------------------------
 [power]
