@@ -29,58 +29,35 @@ module irb_sram_256x48 (
     output logic        bist_err
 );
 
-    logic        bist_enable;
-    logic        guard_before;
-    logic        guard_after;
-    logic        settled;
-    logic        func_allowed;
-    logic        bist_allowed;
-    logic        bist_in_range;
-    logic        func_read;
-    logic        bist_read;
     logic        macro_men;
     logic        macro_bist_men;
+    logic        macro_bist_en;
     logic [47:0] macro_dout;
-    logic        read_pending;
-    logic        compare_q1;
-    logic        compare_q2;
-    logic        expect_q1;
-    logic        expect_q2;
 
-    // -----------------------------------------------------------------------
-    // Port switching
-    // -----------------------------------------------------------------------
-    // BIST_EN changes at the end of guard_before. Both enables are low in the
-    // cycle that detects the change, in guard_before and in guard_after, so
-    // the macro sees no access on either side of the change.
-    assign settled      = !guard_before && !guard_after;
-    assign func_allowed = settled && !bist_mode && !bist_enable;
-    assign bist_allowed = settled && bist_mode && bist_enable;
-    assign bist_ready   = settled && bist_mode == bist_enable;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bist_enable  <= 1'b0;
-            guard_before <= 1'b0;
-            guard_after  <= 1'b0;
-        end else begin
-            guard_before <= settled && bist_mode != bist_enable;
-            guard_after  <= guard_before;
-            if (guard_before) begin
-                bist_enable <= !bist_enable;
-            end
-        end
-    end
-
-    // -----------------------------------------------------------------------
-    // Macro
-    // -----------------------------------------------------------------------
-    // The engine steps 512 addresses, and this macro takes part below 256
-    assign bist_in_range  = !bist_addr[8];
-    assign func_read      = men && ren && func_allowed;
-    assign bist_read      = bist_men && bist_ren && bist_allowed && bist_in_range;
-    assign macro_men      = men && func_allowed;
-    assign macro_bist_men = bist_men && bist_allowed && bist_in_range;
+    irb_sram_port #(
+        .WIDTH      (48),
+        .DEPTH_LOG2 (8)
+    ) u_port (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .men            (men),
+        .ren            (ren),
+        .din            (din),
+        .dout           (dout),
+        .bist_mode      (bist_mode),
+        .bist_men       (bist_men),
+        .bist_ren       (bist_ren),
+        .bist_addr      (bist_addr),
+        .bist_cmp       (bist_cmp),
+        .bist_exp       (bist_exp),
+        .bist_ready     (bist_ready),
+        .bist_err       (bist_err),
+        .macro_dout     (macro_dout),
+        .macro_men      (macro_men),
+        .macro_bist_men (macro_bist_men),
+        .macro_bist_en  (macro_bist_en)
+    );
 
     RM_IHPSG13_1P_256x48_c2_bm_bist u_ram (
         .A_CLK       (clk),
@@ -93,7 +70,7 @@ module irb_sram_256x48 (
         .A_DOUT      (macro_dout),
         .A_BM        (bm),
         .A_BIST_CLK  (clk),
-        .A_BIST_EN   (bist_enable),
+        .A_BIST_EN   (macro_bist_en),
         .A_BIST_MEN  (macro_bist_men),
         .A_BIST_WEN  (bist_wen),
         .A_BIST_REN  (bist_ren),
@@ -101,46 +78,5 @@ module irb_sram_256x48 (
         .A_BIST_DIN  ({48{bist_wdata}}),
         .A_BIST_BM   ({48{1'b1}})
     );
-
-    // -----------------------------------------------------------------------
-    // Read-data register
-    // -----------------------------------------------------------------------
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_pending <= 1'b0;
-        end else begin
-            read_pending <= func_read || bist_read;
-        end
-    end
-
-    // The macro's read takes most of the clk period. The load enable is left
-    // to become a clock gate, so only the test bypass stands before the data
-    // input of this register.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            dout <= '0;
-        end else if (read_pending) begin
-            dout <= test_mode ? din : macro_dout;
-        end
-    end
-
-    // -----------------------------------------------------------------------
-    // BIST compare, two cycles after the read
-    // -----------------------------------------------------------------------
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            compare_q1 <= 1'b0;
-            compare_q2 <= 1'b0;
-            expect_q1  <= 1'b0;
-            expect_q2  <= 1'b0;
-            bist_err   <= 1'b0;
-        end else begin
-            compare_q1 <= bist_read && bist_cmp;
-            compare_q2 <= compare_q1;
-            expect_q1  <= bist_exp;
-            expect_q2  <= expect_q1;
-            bist_err   <= compare_q2 && dout != {48{expect_q2}};
-        end
-    end
 
 endmodule

@@ -668,9 +668,19 @@ module irb_chip_tb;
   // ==========================================================================
   // Bring-up
   // ==========================================================================
+  // Both resets fall 0.1 ns into the run, ahead of the first clock edges.
+  // test_mode is held high across that edge so that every core reset follows
+  // the pin. A synchronizer flop that starts low would otherwise hide the edge
+  // from the flops behind it until their first clock.
   task automatic power_on_reset();
+    test_mode = 1'b1;
+    rst_n     = 1'b1;
+    trst_n    = 1'b1;
+    #0.1;
     rst_n  = 1'b0;
     trst_n = 1'b0;
+    #0.1;
+    test_mode = 1'b0;
     #(smp_period * 10.0);
     @(negedge tck);
     trst_n   = 1'b1;
