@@ -19,6 +19,7 @@
     "rtl/irb_sram_2p_256x16.sv",
     "rtl/irb_sram_512x32.sv",
     "rtl/irb_sram_64x64.sv",
+    "rtl/irb_sram_port.sv",
     "rtl/irb_sync2.sv",
     "rtl/irb_tap.sv",
     "rtl/irb_testctl.sv",
