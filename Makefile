@@ -108,7 +108,8 @@ flow-check: $(FLOW_VARS)
 	done
 
 floorplan-check: $(FLOW_VARS)
-	$(PYROAD) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/$(CHECK_ODB) --vars $(FLOW_VARS) $(CHECK_SCAN)
+	$(PYROAD) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/$(CHECK_ODB) --vars $(FLOW_VARS) \
+	  --plan $(FLOW_PLAN)/floorplan.json $(CHECK_SCAN)
 
 # ---------------------------------------------------------------------------
 # Placed and clock tree timing

@@ -37,6 +37,12 @@ RING_SPACE = 362.88
 # meets the target.
 PLACEMENT_GROWTH = 1.09
 
+# The clock tree and hold repair add buffers after placement. The factor is
+# the ratio of clocked to placed cell area measured on this design (671,548
+# to 779,219 um2 at 24 slots), so that the clocked layout meets the target.
+# Routing adds little beyond it.
+CLOCK_TREE_GROWTH = 1.16
+
 # ---------------------------------------------------------------------------
 # Pinout
 # ---------------------------------------------------------------------------
@@ -328,7 +334,8 @@ def main():
 
     cells, swapped, macros, flops, pads = measure(block, db)
     placed = swapped * PLACEMENT_GROWTH
-    side_area = math.sqrt((placed + macros) / UTILIZATION / (1.0 - KEEPOUT_FRACTION ** 2))
+    clocked = placed * CLOCK_TREE_GROWTH
+    side_area = math.sqrt((clocked + macros) / UTILIZATION / (1.0 - KEEPOUT_FRACTION ** 2))
     side_macros = minimum_side(block)
     side = args.side if args.side else max(side_area, side_macros)
     # Whole rows in y, whole sites in x, within a quarter site of square
@@ -345,6 +352,7 @@ def main():
     keepout = (origin + side - keep, origin, origin + side, origin + keep)
     free = side * height - keep * keep
     expected = (placed + macros) / free
+    expected_clocked = (clocked + macros) / free
 
     os.makedirs(args.out, exist_ok=True)
     write_outline(os.path.join(args.out, "outline.mk"), die, core)
@@ -367,6 +375,7 @@ def main():
         "macro_area_um2": macros,
         "flops": flops,
         "expected_utilization": expected,
+        "expected_clocked_utilization": expected_clocked,
         "pads": PADS,
         "macros": {name: {"box_um": list(box), "orient": places[name][2]}
                    for name, box in zip(places, boxes)},
@@ -376,7 +385,8 @@ def main():
 
     print(f"cells {cells:.0f} um2, after scan swap {swapped:.0f} um2 ({flops} flops), macros {macros:.0f} um2")
     print(f"core side {side:.2f} um (area {side_area:.2f}, macros {side_macros:.2f}), die {die} um")
-    print(f"keep-out {keep:.2f} um, expected placed utilization {100 * expected:.1f}%")
+    print(f"keep-out {keep:.2f} um, expected utilization {100 * expected:.1f}% placed, "
+          f"{100 * expected_clocked:.1f}% with the clock tree")
     if side_macros > side_area and not args.side:
         print("note: the macro rows set the core side, so utilization is below target")
 

@@ -5,6 +5,7 @@
 # Run as: openroad -python -exit scripts/check_floorplan.py --odb DB --vars vars.sh
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -52,7 +53,7 @@ def box_of(box):
 # ---------------------------------------------------------------------------
 # Utilization and keep-out
 # ---------------------------------------------------------------------------
-def check_area(block):
+def check_area(block, target, stage):
     dbu = block.getDbUnitsPerMicron()
     core = box_of(block.getCoreArea())
     width = (core[2] - core[0]) / dbu
@@ -80,17 +81,17 @@ def check_area(block):
     free = width * height - side * side
     utilization = (cells + macros) / free
     figures = (f"utilization {100 * utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
-               f"core {width:.2f} x {height:.2f} um less keep-out {side:.2f} um), target "
-               f"{100 * UTILIZATION:.0f} +- {100 * TOLERANCE:.0f}%")
+               f"core {width:.2f} x {height:.2f} um less keep-out {side:.2f} um), {stage} target "
+               f"{100 * target:.1f} +- {100 * TOLERANCE:.0f}%")
 
     # Below target only where the macro rows alone set the core side, give or
     # take the rounding of the side to whole rows
-    if utilization < UTILIZATION - TOLERANCE:
+    if utilization < target - TOLERANCE:
         least = minimum_side(block)
         check(width <= least + SITE_Y,
               f"{figures}, below target with the core at the macro rows' least side of {least:.2f} um")
     else:
-        check(utilization <= UTILIZATION + TOLERANCE, figures)
+        check(utilization <= target + TOLERANCE, figures)
     check(abs(width - height) < 4.0, f"core is square within a row ({width:.2f} x {height:.2f} um)")
     die = box_of(block.getDieArea())
     check(die[2] - die[0] == die[3] - die[1], f"die is square ({(die[2] - die[0]) / dbu:.2f} um)")
@@ -391,9 +392,10 @@ def main():
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--vars", required=True, help="the flow's vars.sh")
     parser.add_argument("--before-scan", action="store_true", help="chains are not stitched yet")
+    parser.add_argument("--plan", required=True, help="the floorplan script's floorplan.json")
     args = parser.parse_args()
 
-    for path in (args.odb, args.vars):
+    for path in (args.odb, args.vars, args.plan):
         if not os.path.isfile(path):
             print(f"FAIL {path} is missing")
             sys.exit(1)
@@ -403,7 +405,14 @@ def main():
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
 
-    check_area(block)
+    # The specification's 53% holds from the clock tree on. Before it, the
+    # figure that the floorplan planned for placement stands in.
+    with open(args.plan) as source:
+        plan = json.load(source)
+    if os.path.basename(args.odb)[:2] in ("2_", "3_"):
+        check_area(block, plan["expected_utilization"], "placement")
+    else:
+        check_area(block, UTILIZATION, "final")
     check_pads(block)
     check_macros(block)
     check_layers(block, settings)
