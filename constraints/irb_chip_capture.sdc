@@ -13,6 +13,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/irb_chip_ports.sdc
 source constraints/irb_chip_async.sdc
+source constraints/irb_chip_scan_inputs.sdc
 
 # ---------------------------------------------------------------------------
 # Capture protocol
@@ -21,8 +22,8 @@ source constraints/irb_chip_async.sdc
 # path between two domains is launched by the last shift edge and captured
 # by the one pulsed domain a full period later, so its setup is timed, but
 # its two ends never pulse together and the hold checks between them are false.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks {smp_clk vout_clk tck}]
+set_false_path -hold -from [get_clocks clk] -to [all_registers -clock {smp_clk tck}]
 # Hold between domains is false under the one-domain capture, as above.
-set_false_path -hold -from [get_clocks {smp_clk vout_clk}] -to [get_clocks {clk tck}]
+set_false_path -hold -from [get_clocks smp_clk] -to [all_registers -clock {clk tck}]
 # Hold between domains is false under the one-domain capture, as above.
-set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk smp_clk vout_clk}]
+set_false_path -hold -from [get_clocks tck] -to [all_registers -clock {clk smp_clk}]

@@ -37,6 +37,30 @@ foreach line [split $read_log "\n"] {
   }
 }
 
+# Cells whose arcs the constraints disable by name
+utl::teeStringBegin
+report_disabled_edges
+set disabled_log [utl::teeStringEnd]
+set disabled_cells {}
+foreach line [split $disabled_log "\n"] {
+  if { [regexp {^(\S+)\s+\S+\s+\S+\s+constraint} $line -> cell] } {
+    lappend disabled_cells $cell
+  }
+}
+
+proc driver_cell { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return [[$other getInst] getName]
+    }
+  }
+  return ""
+}
+
 # A forwarded clock's port is its clock's source, not an endpoint. Scan
 # inputs that nothing drives wait for the chain stitcher.
 set sources {}
@@ -49,6 +73,7 @@ utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set setup_log [utl::teeStringEnd]
 set unstitched 0
+set chain_heads 0
 set heading ""
 foreach line [split $setup_log "\n"] {
   if { [regexp {^Warning: (.*)$} $line -> heading] } {
@@ -64,8 +89,20 @@ foreach line [split $setup_log "\n"] {
       incr unstitched
       continue
     }
+
+    # A chain head's scan data pin, whose scan-in buffer the mode disables
+    if { [llength $pin] == 1 && [regexp {/SCD$} $name] } {
+      set driver [driver_cell [sta::sta_to_db_pin $pin]]
+      if { [string match {u_core.u_testctl.u_scan_in_buf_*} $driver] && $driver in $disabled_cells } {
+        incr chain_heads
+        continue
+      }
+    }
   }
   fail "[file tail $sdc_file]: $heading $name"
+}
+if { $chain_heads } {
+  puts "[file tail $sdc_file]: $chain_heads chain heads behind disabled scan-in buffers"
 }
 if { $unstitched } {
   if { $before_scan } {
