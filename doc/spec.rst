@@ -523,31 +523,36 @@ bypass multiplexer and the scan multiplexer stand before it.
 
 The die is square and core-limited. Utilization is taken as standard cells
 and macros, fill and decap excluded, over the core area less the keep-out.
-The core side is the larger of the side that gives 53% at placement and the
-least side that holds the macro rows. The derivation for ``N_SLOTS`` 24 is
-given below (floorplan script, synthesis of commit 6aedf0e).
+The target of 53% holds from the clock tree on, so the floorplan script sizes
+the core for the cell area that the clock tree and hold repair leave, which
+was 1.16 times the placed area in the first clocked run. The core side is the
+larger of that side and the least side that holds the macro rows. The
+derivation for ``N_SLOTS`` 24 is given below (floorplan script on the
+synthesis of commit 9816b63).
 
 =======================================  ==================
 Item                                     Value
 =======================================  ==================
 Macro area, ten SRAMs                    685,306 um2
-Standard cells after synthesis           540,054 um2
-Standard cells after the scan swap       612,079 um2
-Placement growth allowed                 1.09
-Core side for 53%                        1,620.1 um
+Standard cells after synthesis           539,425 um2
+Standard cells after the scan swap       611,449 um2
+Growth to placement                      1.09
+Growth from placement to the clock tree  1.16
+Core side for 53% with the clock tree    1,682.4 um
 Least core side for the macro rows       1,646.1 um
-Core, whole rows and sites               1,648.32 x 1,648.08 um
-Keep-out, one sixth of the core width    274.72 um square
+Core, whole rows and sites               1,685.76 x 1,685.88 um
+Keep-out, one sixth of the core width    280.96 um square
 Pad ring space on each side              362.88 um
-Die                                      2,375 um square
-Utilization at placement                 51.33%
+Die                                      2,412 um square
+Utilization planned at placement         48.9%
+Utilization at placement                 49.05%
+Utilization planned with the clock tree  52.8%
 =======================================  ==================
 
-The macro rows set the core, so utilization at placement is below 53%. The
-clock tree and hold repair raise it before the outline is fixed at RTL
-freeze. The ring space holds the seal ring, the 70 um bond pads, the 180 um
-pad cells and the core ring. An edge takes up to 25 pad cells between its
-180 um corners at the 80 um pad width, and the busiest edges hold 21.
+The ring space holds the seal ring, the 70 um bond pads, the 180 um pad
+cells and the core ring. An edge takes up to 25 pad cells between its 180 um
+corners at the 80 um pad width, and the busiest edges hold 21. The outline
+is fixed at RTL freeze and never grows after it.
 
 9.2 Macros
 ----------

@@ -19,4 +19,6 @@ Commit    Slots    Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC   
 95302ba   32       placement     -1.119    -277.7     -0.705    n/a       n/a    n/a          ``claim_path.rst``
 8a862eb   32       placement     +0.024    0          -0.687    n/a       n/a    n/a          ``claim_path.rst``
 6aedf0e   24       placement     +0.048    0          -0.700    n/a       n/a    670,350      ``slots.rst``
+6aedf0e   24       clock tree    +0.053    0          -0.888    n/a       n/a    779,219      ``scan_and_tree.rst``
+9816b63   24       placement     +0.050    0          -0.504    n/a       n/a    670,060      ``slots.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

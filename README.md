@@ -18,28 +18,32 @@ middle band and the process-monitor keep-out at the southeast corner.
 
 ## Status
 
-The design is not signed off. It has been synthesized and placed; the scan
-chains, the clock tree, routing and the GDS are not built yet. The figures
-below come from commit STATUS_COMMIT.
+The design is not signed off. It has been synthesized, placed with its eight
+scan chains stitched, and taken through the clock tree in a development run;
+routing, the GDS and the whole sign-off run are not done yet. The figures
+below come from commits 9816b63 (placement) and 9fd76c4 (function checks),
+whose RTL and bench equal those of the current commit.
 
 The targets of the specification against the measured results are given
 below.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 8.51 ns | placed WNS +0.048 ns, TNS 0 in func and mbist (ideal clocks) | `make place`, 6aedf0e |
-| Setup uncertainty | 0.26 ns clk, 0.6 ns smp_clk | in every mode's SDC | `signoff run --early` |
-| Hold uncertainty | 50 ps | in every mode's SDC; hold not yet judged (no clock tree) | open |
-| Throughput | at most 2.0 core cycles a sample | 1.9999 | `signoff run --only bench`, 6aedf0e |
-| Latency, FIFO read to FIFO write | at most 10 core cycles | 5, held by an RTL assertion in every bench run | `signoff run --only bench` |
-| Utilization | 53% in a square die | 51.33% at placement; the core is at the least side that holds the macro rows | `make place`, 6aedf0e |
-| Video in / out port budgets | 9 ns in, 8 ns out into 10 pF | in the SDC; not yet timed on a routed layout | open |
-| Static IR drop | 2% per rail at 1.25 times the workload power | not yet analysed | open |
-| Cells | about 31,000 | 37,561 logic cells at `N_SLOTS` 24 | `make synth`, 6aedf0e |
-| Scan, MBIST on the final netlist | pass | MBIST passes on the RTL; scan not yet stitched | open |
+| Core clock, slow corner (1.08 V, 125 C) | 8.51 ns | placed WNS +0.050 ns, TNS 0 in func and mbist (ideal clocks) | `make place`, 9816b63 |
+| Clock tree, setup and hold | no negative slack | setup +0.053 ns slow; hold -0.888 ns at the video outputs only | development run on the earlier outline, `runs/scan_and_tree.rst` |
+| Setup and hold uncertainty | 0.26 / 0.6 ns setup, 50 ps hold | in every mode's SDC; sdc and constrained pass | `signoff run --early`, 5ec34fc |
+| Throughput | at most 2.0 core cycles a sample | 1.9999 | `signoff run --only bench`, 9fd76c4 |
+| Latency, FIFO read to FIFO write | at most 10 core cycles | 5, held by an RTL assertion on every bench run | `signoff run --only bench`, 9fd76c4 |
+| Bench, coverage, mutants | pass; 90% lines and branches | 17 of 17 items; 100% lines, 98.8% branches; mutants 26 of 30 and 15 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, 9fd76c4 |
+| Utilization | 53% in a square die | 49.05% at placement against 48.9% planned; 52.8% planned with the clock tree | `make place`, 9816b63 |
+| Cells | about 31,000 | 37,561 logic cells at `N_SLOTS` 24 (`runs/slots.rst`) | `make synth`, 6aedf0e |
+| Scan | 8 chains within 2 flip-flops, lockup latches | 7 of 620 and 1 of 621 flip-flops, 11 latches; shift simulation passes | `make ci-flow`, `make scan-sim` |
+| MBIST pass and readout | on the final netlist | passes on the RTL; no final netlist yet | open |
+| Video in / out port budgets | 9 ns in, 8 ns out into 10 pF | in the SDC; video outputs miss hold after the clock tree | open |
+| Static IR drop | 2% per rail at 1.25 times the workload power | not analysed yet | open |
 
-What is closed and what is open is listed in `signoff/pending`, one row for
-each open item, and in the run records under `runs/`.
+Each open item has a row in `signoff/pending`. The run records under `runs/`
+give the detail of each figure.
 
 ## Tools
 
@@ -69,7 +73,9 @@ database.
 |---|---|
 | `make synth` | Yosys synthesis with clock gates, cell count |
 | `make floorplan` | floorplan script, pad ring, macros, keep-out, power grid |
-| `make place` | placement with repair at both corners, placed timing, picture |
+| `make place` | placement with scan stitching and repair at both corners, placed timing, picture |
+| `make cts` | clock tree with timing repair, clocked timing at both corners |
+| `make scan-sim` | shift simulation through every chain on the placed netlist |
 | `make cases` | regenerates the bench cases from the reference model |
 | `make bench` | builds and runs the chip bench in Verilator |
 | `make doc-image` | the small picture above |
