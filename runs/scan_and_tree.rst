@@ -2,9 +2,9 @@
 .. scan_and_tree.rst  Scan stitching and the first clock tree
 .. ===========================================================================
 
-======================================
+=======================================
 Scan stitching and the first clock tree
-======================================
+=======================================
 
 The stitcher and the clock tree stage were first run as their own flow
 variant (``FLOW_VARIANT=scan``) on the RTL of commit 6aedf0e with the outline
