@@ -58,4 +58,35 @@ Open
 - The shift SDC reports 24 to 30 hold misses on functional data pins between
   clock domains. No scan data pin misses hold. In shift the scan enable
   selects the scan input, but the shift SDC does not yet say so.
-- The clock tree has not yet been run on the present outline.
+
+Present outline
+===============
+
+``make cts`` on commit 5ec34fc, with the core sized for the tree
+(1,685.76 um), gave the figures below. Utilization with the tree is 53.02%.
+
+=====  ======  ==========  ==========  =========  =========
+Mode   Corner  Setup WNS   Setup TNS   Hold WNS   Hold TNS
+=====  ======  ==========  ==========  =========  =========
+func   slow    +0.130      0           -1.069     -13.58
+func   fast    +4.006      0           -0.748     -10.76
+mbist  slow    +0.130      0           -1.069     -13.58
+mbist  fast    +4.006      0           -0.748     -10.76
+=====  ======  ==========  ==========  =========  =========
+
+The hold misses are again the video outputs only. The forwarded clock leaves
+the ``smp_clk`` tree at a leaf buffer and passes the same output pad type as
+the data, but the pad's rising edge into 10 pF is about 1.1 ns slower than
+its falling edge, so a falling data bit reaches the pin before the rising
+clock edge that should still see the old value:
+
+.. code-block:: text
+
+   u_core.func_vout_data[10]_reg/CLK   1.934  (smp_clk tree)
+   u_pad_vout_data_10/pad (fall)       6.331  data arrival
+   vout_clk network delay (rise)       7.454
+   slack (VIOLATED)                   -1.069
+
+The setup side of these ports has about 11 ns to spare, so delay cells on
+the 18 video outputs, sized for both corners one at a time, are the planned
+fix.

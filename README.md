@@ -19,10 +19,11 @@ middle band and the process-monitor keep-out at the southeast corner.
 ## Status
 
 The design is not signed off. It has been synthesized, placed with its eight
-scan chains stitched, and taken through the clock tree in a development run;
-routing, the GDS and the whole sign-off run are not done yet. The figures
-below come from commits 9816b63 (placement) and 9fd76c4 (function checks),
-whose RTL and bench equal those of the current commit.
+scan chains stitched, and taken through the clock tree; routing, the GDS and
+the whole sign-off run are not done yet. The figures below come from commits
+9816b63 (placement), 5ec34fc (clock tree, early constraint checks) and
+9fd76c4 (function checks), whose RTL and bench equal those of the current
+commit.
 
 The targets of the specification against the measured results are given
 below.
@@ -30,12 +31,12 @@ below.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C) | 8.51 ns | placed WNS +0.050 ns, TNS 0 in func and mbist (ideal clocks) | `make place`, 9816b63 |
-| Clock tree, setup and hold | no negative slack | setup +0.053 ns slow; hold -0.888 ns at the video outputs only | development run on the earlier outline, `runs/scan_and_tree.rst` |
+| Clock tree, setup and hold | no negative slack | setup +0.130 ns slow, +4.006 ns fast; hold -1.069 ns slow, -0.748 ns fast, at the video outputs only | `make cts`, 5ec34fc, `runs/scan_and_tree.rst` |
 | Setup and hold uncertainty | 0.26 / 0.6 ns setup, 50 ps hold | in every mode's SDC; sdc and constrained pass | `signoff run --early`, 5ec34fc |
 | Throughput | at most 2.0 core cycles a sample | 1.9999 | `signoff run --only bench`, 9fd76c4 |
 | Latency, FIFO read to FIFO write | at most 10 core cycles | 5, held by an RTL assertion on every bench run | `signoff run --only bench`, 9fd76c4 |
 | Bench, coverage, mutants | pass; 90% lines and branches | 17 of 17 items; 100% lines, 98.8% branches; mutants 26 of 30 and 15 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, 9fd76c4 |
-| Utilization | 53% in a square die | 49.05% at placement against 48.9% planned; 52.8% planned with the clock tree | `make place`, 9816b63 |
+| Utilization | 53% in a square die | 53.02% with the clock tree (49.05% at placement, as planned) | `make cts`, 5ec34fc |
 | Cells | about 31,000 | 37,561 logic cells at `N_SLOTS` 24 (`runs/slots.rst`) | `make synth`, 6aedf0e |
 | Scan | 8 chains within 2 flip-flops, lockup latches | 7 of 620 and 1 of 621 flip-flops, 11 latches; shift simulation passes | `make ci-flow`, `make scan-sim` |
 | MBIST pass and readout | on the final netlist | passes on the RTL; no final netlist yet | open |
