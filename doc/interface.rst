@@ -129,7 +129,9 @@ Addr     Name           Acc   Reset       Fields
 =======  =============  ====  ==========  =====================================================
 
 RC registers are cleared by a write of any value. The STATUS bits are listed
-below. W1C bits are cleared by writing 1.
+below. W1C bits are cleared by writing 1. Note that an MBIST run stops the
+video stream while the output side keeps reading, so VOUT_UNF is set after
+every MBIST run that was entered without ``rst_n``.
 
 ====  ===========  ====  ============================================================
 Bit   Name         Acc   Set when
