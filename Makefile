@@ -59,8 +59,8 @@ CHECK_SDC   = flow func shift capture mbist jtag
 TIMED_MODES   = func mbist
 TIMED_CORNERS = slow fast
 
-.PHONY: synth floorplan place cts ci-flow flow-check floorplan-check placed-timing \
-        clocked-timing scan-sim layout-image clean-flow
+.PHONY: synth floorplan place cts route final chip-gds ci-flow flow-check floorplan-check \
+        placed-timing clocked-timing scan-sim layout-image clean-flow
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -83,6 +83,34 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 	$(MAKE) --no-print-directory clocked-timing
+
+# Routing and the final stage run on their own thread count
+ROUTE_CORES = 8
+
+route: cts
+	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
+
+final: route
+	$(ORFS) finish NUM_CORES=$(ROUTE_CORES)
+	$(MAKE) --no-print-directory chip-gds
+
+# ---------------------------------------------------------------------------
+# Chip GDS: seal ring and fill on the merged layout
+# ---------------------------------------------------------------------------
+# The seal ring takes the outer 70 um of the die, inside the pad ring's
+# offset. Activ and GatPoly fill are left out, since the kit's script runs
+# for hours on a die of this size.
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+CHIP_GDS    = $(FLOW_RESULTS)/6_final.gds
+SEALED_GDS  = $(FLOW_RESULTS)/6_2_sealed.gds
+
+chip-gds: $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_PLAN)/outline.mk
+	side=$$(awk '/^export DIE_AREA/ { print $$6 }' $(FLOW_PLAN)/outline.mk); \
+	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$(SEALED_GDS) \
+	  -rd width=$$side -rd height=$$side
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(SEALED_GDS)
 
 # ---------------------------------------------------------------------------
 # Continuous integration: through global placement, then the checks
@@ -156,3 +184,18 @@ doc-image: $(FLOW_WORK)/irb_chip_placed.png
 clean-flow:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_OBJECTS) $(FLOW_PLAN) \
 	  $(FLOW_WORK)/logs/ihp-sg13g2/irb_chip/$(FLOW_VARIANT)
+
+# ===========================================================================
+# Own checks
+# ===========================================================================
+# Both simulate a netlist written from the newest of 6_final.odb, 4_cts.odb
+# and 3_place.odb. OWN_CHECK_ARGS takes --netlist FILE, or --rtl for latency.
+OWN_CHECK_ARGS ?=
+
+.PHONY: x-check latency
+
+x-check:
+	python3 scripts/reset_x_check.py $(OWN_CHECK_ARGS)
+
+latency:
+	python3 scripts/latency_check.py $(OWN_CHECK_ARGS)

@@ -102,6 +102,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(IRB_FLOW)/repair_clocked.tcl
 
 # ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(IRB_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(IRB_FLOW)/repair_antennas.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# No repair at global route. Both corners are loaded there, so hold repair
+# would pad the video outputs against a mixed vout_clk latency, and setup is
+# judged on the extracted layout.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Plain fill only, since the decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ---------------------------------------------------------------------------
 # Stage inputs
 # ---------------------------------------------------------------------------
 # Hooks and sourced constraint files that ORFS does not list itself
@@ -113,4 +128,6 @@ $(IRB_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(IRB_RESULTS)/3_3_place_gp.odb: $(IRB_FLOW)/scan_stitch.tcl $(IRB_FLOW)/connect_supplies.tcl
 $(IRB_RESULTS)/3_4_place_resized.odb: $(IRB_FLOW)/repair_placed.tcl
 $(IRB_RESULTS)/3_5_place_dp.odb: $(IRB_FLOW)/repair_detailed.tcl
-$(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/repair_clocked.tcl $(IRB_CONSTRAINTS)/irb_chip_flow.sdc
+$(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/repair_clocked.tcl $(IRB_FLOW)/balance_outputs.tcl \
+                             $(IRB_CONSTRAINTS)/irb_chip_flow.sdc
+$(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_antennas.tcl $(IRB_FLOW)/connect_supplies.tcl

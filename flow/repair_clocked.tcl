@@ -16,10 +16,10 @@ repair_timing_helper -setup
 
 # Hold at both corners, with the flow's margin
 # The video outputs are timed against the forwarded vout_clk, whose latency
-# mixes the corners when both are loaded, so their hold is left to the
-# reports of one corner each instead of being padded here. The scan buffers
-# are released for the repair, which stops (RSZ-3009) when a dont-touch
-# buffer is the only load that it could delay.
+# mixes the corners when both are loaded, so they are kept out of the repair
+# and get fixed delay chains instead. The scan buffers are released for the
+# repair, which stops (RSZ-3009) when a dont-touch buffer is the only load
+# that it could delay.
 set video_out [get_ports {vout_data[*] vout_sos vout_valid}]
 set test_cells [get_cells u_core.u_testctl.u_scan_*_buf_*]
 set_false_path -hold -to $video_out
@@ -27,6 +27,9 @@ unset_dont_touch $test_cells
 repair_timing_helper -hold
 set_dont_touch $test_cells
 unset_path_exceptions -hold -to $video_out
+
+# Video output hold
+source $::env(IRB_FLOW)/balance_outputs.tcl
 
 detailed_placement
 check_placement
