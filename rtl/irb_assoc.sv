@@ -78,7 +78,7 @@ module irb_assoc #(
   typedef logic [N_SLOTS-1:0] slot_vector_t;
 
   // ---------------------------------------------------------------------------
-  // Slot vector helpers
+  // Slot vector functions
   // ---------------------------------------------------------------------------
   // Lowest set bit as a one-hot vector, with a log-depth prefix OR.
   function automatic slot_vector_t lowest_one(input slot_vector_t request);

@@ -127,7 +127,7 @@ of 105 reads written after 5 cycles. A copy in which the net
 
 .. code-block:: text
 
-   latency_check: FAIL net u_core.u_blank.out_write not found in /work/main/build/own_checks_bad/write_renamed.v
+   latency_check: FAIL net u_core.u_blank.out_write not found in build/own_checks_bad/write_renamed.v
 
 4. Summary
 ==========
