@@ -22,4 +22,5 @@ Commit    Slots    Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC   
 6aedf0e   24       clock tree    +0.053    0          -0.888    n/a       n/a    779,219      ``scan_and_tree.rst``
 9816b63   24       placement     +0.050    0          -0.504    n/a       n/a    670,060      ``slots.rst``
 5ec34fc   24       clock tree    +0.130    0          -1.069    n/a       n/a    779,715      ``scan_and_tree.rst``
+4c89342   24       clock tree    +0.130    0          +0.102    n/a       n/a    780,891      ``video_hold.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

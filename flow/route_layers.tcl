@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------------------
+# route_layers.tcl  Tracks and layer capacity for global routing
+# ---------------------------------------------------------------------------
+
+# Tracks on the cell grid
+# The platform's tracks miss the sites (Metal2 at 0.42 um in x), which
+# leaves pins off track and slows pin access. Metal1 to Metal5 are laid
+# again at the site width in x and the track pitch in y. The core starts on
+# both pitches, so no offset is needed.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer $layer]]
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+
+# Signal layers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Capacity held back
+# Metal2 carries most pin access, so the global router leaves most of it to
+# the detailed router. Horizontal capacity is the scarcer one over the
+# association array, where Metal3 at 0.5 and Metal5 at 0.15 overflowed.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1
