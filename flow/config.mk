@@ -105,12 +105,12 @@ export POST_CTS_TCL           = $(IRB_FLOW)/repair_clocked.tcl
 # Routing
 # ---------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(IRB_FLOW)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(IRB_FLOW)/repair_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(IRB_FLOW)/repair_global.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
-# No repair at global route. Both corners are loaded there, so hold repair
-# would pad the video outputs against a mixed vout_clk latency, and setup is
-# judged on the extracted layout.
+# The stock repair at global route would pad the video outputs for hold
+# against a vout_clk latency that mixes the corners, so the hook repairs
+# with those outputs left out.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Plain fill only, since the decap cells break M1.b
@@ -130,4 +130,4 @@ $(IRB_RESULTS)/3_4_place_resized.odb: $(IRB_FLOW)/repair_placed.tcl
 $(IRB_RESULTS)/3_5_place_dp.odb: $(IRB_FLOW)/repair_detailed.tcl
 $(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/repair_clocked.tcl $(IRB_FLOW)/balance_outputs.tcl \
                              $(IRB_CONSTRAINTS)/irb_chip_flow.sdc
-$(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_antennas.tcl $(IRB_FLOW)/connect_supplies.tcl
+$(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_supplies.tcl

@@ -23,4 +23,8 @@ Commit    Slots    Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC   
 9816b63   24       placement     +0.050    0          -0.504    n/a       n/a    670,060      ``slots.rst``
 5ec34fc   24       clock tree    +0.130    0          -1.069    n/a       n/a    779,715      ``scan_and_tree.rst``
 4c89342   24       clock tree    +0.130    0          +0.102    n/a       n/a    780,891      ``video_hold.rst``
+26c0353   24       global route  n/a       n/a        n/a       1         n/a    780,891      ``route.rst``
+26c0353   24       global route  -6.004    -391.1     -0.233    0         n/a    780,891      ``route.rst``
+26c0353   24       global route  -0.318    -1.26      +0.094    0         n/a    786,717      ``route.rst``
+26c0353   24       route pass 7  n/a       n/a        n/a       0         28     786,717      ``route.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

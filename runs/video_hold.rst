@@ -91,6 +91,6 @@ still shows its known hold misses between clock domains (-0.571 ns slow,
 Open
 ====
 
-- The margins rest on placement parasitics. They are to be read again on
-  the extracted layout, where the fast corner's 0.235 ns is the one to
-  watch.
+- The margins rest on placement parasitics. On the global routes they
+  read +1.478 ns (slow) and +0.368 ns (fast), see ``route.rst``. They are
+  to be read again on the extracted layout.
