@@ -19,11 +19,12 @@ middle band and the process-monitor keep-out at the southeast corner.
 ## Status
 
 The design is not signed off. It has been synthesized, placed with its eight
-scan chains stitched, and taken through the clock tree; routing, the GDS and
-the whole sign-off run are not done yet. The figures below come from commits
-9816b63 (placement), 5ec34fc (clock tree, early constraint checks) and
-9fd76c4 (function checks), whose RTL and bench equal those of the current
-commit.
+scan chains stitched, taken through the clock tree and globally routed with
+no overflow. Detailed routing was stopped with 28 router violations left, so
+there is no final database, GDS or whole sign-off run yet. The figures below
+come from commits 9816b63 (placement), 5ec34fc and 26c0353 (clock tree,
+global route, early constraint checks) and 9fd76c4 (function checks), whose
+RTL and bench equal those of the current commit.
 
 The targets of the specification against the measured results are given
 below.
@@ -31,7 +32,9 @@ below.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C) | 8.51 ns | placed WNS +0.050 ns, TNS 0 in func and mbist (ideal clocks) | `make place`, 9816b63 |
-| Clock tree, setup and hold | no negative slack | setup +0.130 ns slow, +4.006 ns fast; hold -1.069 ns slow, -0.748 ns fast, at the video outputs only | `make cts`, 5ec34fc, `runs/scan_and_tree.rst` |
+| Clock tree, setup and hold | no negative slack | setup +0.130 ns slow, +4.006 ns fast; hold +0.102 ns slow, +0.047 ns fast after delay chains at the video outputs | `make cts`, 26c0353, `runs/video_hold.rst` |
+| Global route | no overflow | 0 overflow; setup -0.318 ns slow (TNS -1.26 ns), hold -0.157 ns fast on the global routes | `make route`, 26c0353, `runs/route.rst` |
+| Detailed route | no violation | stopped after 7 passes with 28 violations | `make route`, 26c0353, `runs/route.rst` |
 | Setup and hold uncertainty | 0.26 / 0.6 ns setup, 50 ps hold | in every mode's SDC; sdc and constrained pass | `signoff run --early`, 5ec34fc |
 | Throughput | at most 2.0 core cycles a sample | 1.9999 | `signoff run --only bench`, 9fd76c4 |
 | Latency, FIFO read to FIFO write | at most 10 core cycles | 5, held by an RTL assertion on every bench run | `signoff run --only bench`, 9fd76c4 |
@@ -40,7 +43,7 @@ below.
 | Cells | about 31,000 | 37,561 logic cells at `N_SLOTS` 24 (`runs/slots.rst`) | `make synth`, 6aedf0e |
 | Scan | 8 chains within 2 flip-flops, lockup latches | 7 of 620 and 1 of 621 flip-flops, 11 latches; shift simulation passes | `make ci-flow`, `make scan-sim` |
 | MBIST pass and readout | on the final netlist | passes on the RTL; no final netlist yet | open |
-| Video in / out port budgets | 9 ns in, 8 ns out into 10 pF | in the SDC; video outputs miss hold after the clock tree | open |
+| Video in / out port budgets | 9 ns in, 8 ns out into 10 pF | in the SDC; video-output hold +1.278 ns slow, +0.235 ns fast after the clock tree; not yet on an extracted layout | `make cts`, 26c0353 |
 | Static IR drop | 2% per rail at 1.25 times the workload power | not analysed yet | open |
 
 Each open item has a row in `signoff/pending`. The run records under `runs/`
@@ -77,6 +80,9 @@ database.
 | `make place` | placement with scan stitching and repair at both corners, placed timing, picture |
 | `make cts` | clock tree with timing repair, clocked timing at both corners |
 | `make scan-sim` | shift simulation through every chain on the placed netlist |
+| `make route` | global route with repair and antenna repair, detailed route |
+| `make final`, `make chip-gds` | final stage, then seal ring and fill on the GDS (not yet run on a routed layout) |
+| `make x-check`, `make latency` | the own checks on a netlist from the newest database |
 | `make cases` | regenerates the bench cases from the reference model |
 | `make bench` | builds and runs the chip bench in Verilator |
 | `make doc-image` | the small picture above |
