@@ -54,8 +54,8 @@ give the detail of each figure.
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs the design off. It also needs OpenROAD-flow-scripts
 (`FLOW_HOME`, default `/opt/orfs/flow`) with OpenROAD and Yosys, the IHP
-SG13G2 kit (`PDK_ROOT`, default `/opt/pdk`), Verilator, KLayout, ImageMagick's
-`convert` and Python 3.
+SG13G2 kit (`PDK_ROOT`, default `/opt/pdk`), Verilator, Icarus Verilog 13
+(for the own netlist checks), KLayout, ImageMagick's `convert` and Python 3.
 
 ## Test
 
