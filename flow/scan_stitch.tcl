@@ -174,6 +174,9 @@ for { set i 0 } { $i < $chain_count } { incr i } {
   set head {}
   for { set j 0 } { $j < $chain_count } { incr j } {
     foreach flop [lsearch -all -inline -index 3 [lindex $members $j] $input_domain] {
+      if { [string match *sync_q1* [lindex $flop 0]] } {
+        continue
+      }
       set distance [expr { abs([lindex $flop 1] - $in_x) + abs([lindex $flop 2] - $in_y) }]
       if { [lsearch -exact $heads $flop] < 0 && ($head eq "" || $distance < $nearest) } {
         set head $flop
@@ -242,25 +245,33 @@ for { set i 0 } { $i < $chain_count } { incr i } {
   }
   set order [concat $head $west $core $east]
 
-  # A synchronizer's first stage may not end a chain, so the nearest
-  # register of the last domain before it is moved to the end.
+  # A synchronizer's first stage may feed nothing but its second stage, so
+  # it may not end a chain or a domain's run ahead of a lockup latch. It
+  # trades places with the nearest other register of its run.
   set last [expr { [llength $order] - 1 }]
-  if { [string match *sync_q1* [lindex $order $last 0]] } {
-    set domain [lindex $order $last 3]
-    for { set j [expr { $last - 1 }] } { $j >= 0 } { incr j -1 } {
-      set flop [lindex $order $j]
-      if { [lindex $flop 3] ne $domain } {
+  for { set k 0 } { $k <= $last } { incr k } {
+    set flop [lindex $order $k]
+    if { $k < $last && [lindex $order [expr { $k + 1 }] 3] eq [lindex $flop 3] } {
+      continue
+    }
+    if { ![string match *sync_q1* [lindex $flop 0]] } {
+      continue
+    }
+    for { set j [expr { $k - 1 }] } { $j >= 0 } { incr j -1 } {
+      set other [lindex $order $j]
+      if { [lindex $other 3] ne [lindex $flop 3] || ($j == 0 && $i != $lead_chain) } {
         set j -1
         break
       }
-      if { ![string match *sync_q1* [lindex $flop 0]] } {
+      if { ![string match *sync_q1* [lindex $other 0]] && [lindex $other 4] eq "rise" } {
         break
       }
     }
     if { $j < 0 } {
-      error "scan_stitch: chain $i can only end on a synchronizer's first stage"
+      error "scan_stitch: chain $i can only end a run of [lindex $flop 3] on a synchronizer's first stage"
     }
-    set order [concat [lreplace $order $j $j] [list $flop]]
+    lset order $j $flop
+    lset order $k $other
   }
   lappend orders $order
 }

@@ -39,8 +39,8 @@ module irb_spi (
     // -----------------------------------------------------------------------
     // Pin synchronizers and edge detect
     // -----------------------------------------------------------------------
-    // Chip select resets to low, so a frame already running when the reset
-    // ends is never taken for a new one. The port arms at the first high.
+    // The chip select synchronizer resets high, so a fall of spi_cs_n during
+    // the reset counts as a fall in the first cycle after it.
     irb_sync2 #(.RESET_VALUE(1'b0)) u_sclk_sync (
         .clk   (clk),
         .rst_n (rst_n),

@@ -345,6 +345,8 @@ def check_chains(block, before_scan):
         length = 0
         for inst in cells:
             if LOCKUP.match(inst.getMaster().getName()):
+                if previous is not None and "sync_q1" in previous[0]:
+                    sync_ends.append(f"{index}: {previous[0]} ahead of {inst.getName()}")
                 latch = inst
                 continue
             length += 1
@@ -378,7 +380,7 @@ def check_chains(block, before_scan):
           + (f" ({len(unclocked)} not: {', '.join(unclocked[:3])})" if unclocked else ""))
     check(not unlatched, "lockup latch on the launching clock at every domain change"
           + (f" ({len(unlatched)} missing: {'; '.join(unlatched[:3])})" if unlatched else ""))
-    check(not sync_ends, "no chain ends on a synchronizer's first stage"
+    check(not sync_ends, "no chain or domain run ends on a synchronizer's first stage"
           + (f" ({'; '.join(sync_ends)})" if sync_ends else ""))
     check(not falling_late, "no falling-edge flop after a rising-edge one"
           + (f" ({'; '.join(falling_late[:3])})" if falling_late else ""))

@@ -2,14 +2,24 @@
 # irb_chip.toml  Sign-off configuration of the Lawton-IRB chip
 # ---------------------------------------------------------------------------
 
-include = "signoff/irb_chip.limits.toml"
+include = ["signoff/irb_chip.limits.toml", "signoff/irb_chip.crossings.toml"]
 design  = "design.json"
 patience = 4
 
+# The flow variant and stage judged. Sign-off reads the final stage, and an
+# earlier one (-D stage=5_1_grt) gives the logic checks a preview.
+[vars]
+variant    = "main"
+stage      = "6_final"
+power_run  = "test=workload"
+power_mode = "func"
+power_from = "stream_start_ns"
+power_to   = "stream_end_ns"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/irb_chip/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/irb_chip/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/irb_chip/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/irb_chip/$variant/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/irb_chip/$variant/$stage.odb"
+gds   = "build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Corners: the kit's, with the pad ring's Liberty
@@ -99,6 +109,11 @@ reason = "sg13g2_dllrq_1 lockup latches, added by flow/scan_stitch.tcl where a s
 # ---------------------------------------------------------------------------
 # Power workload
 # ---------------------------------------------------------------------------
+# Dense-interference video between the first and the last blanked word. The
+# concurrent MBIST load is measured by make power-mbist over the first 140 us
+# of the March. The heavier of the two is the default here.
 [power]
-workload = "test=workload"
-mode     = "func"
+workload = "$power_run"
+mode     = "$power_mode"
+from_ns  = "$power_from"
+to_ns    = "$power_to"

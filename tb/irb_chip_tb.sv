@@ -1511,6 +1511,10 @@ module irb_chip_tb;
     wait_init_done();
     mbist_start();
 
+    // Window for power: all ten macros run the March for at least 140 us
+    $display("FIGURE mbist_start_ns %0.1f", mbist_start_ns);
+    $display("FIGURE mbist_end_ns %0.1f", mbist_start_ns + 140.0e3);
+
     // Registers and the SPI port keep working in MBIST mode
     spi_expect(REG_ID, CHIP_ID, 16'hFFFF, "during MBIST");
     spi_write(REG_THRESH, 16'h1357);
