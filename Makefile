@@ -189,7 +189,8 @@ clean-flow:
 # Own checks
 # ===========================================================================
 # Both simulate a netlist written from the newest of 6_final.odb, 4_cts.odb
-# and 3_place.odb. OWN_CHECK_ARGS takes --netlist FILE, or --rtl for latency.
+# and 3_place.odb. OWN_CHECK_ARGS takes --netlist FILE or --odb DB, or --rtl
+# for latency.
 OWN_CHECK_ARGS ?=
 
 .PHONY: x-check latency
@@ -199,3 +200,54 @@ x-check:
 
 latency:
 	python3 scripts/latency_check.py $(OWN_CHECK_ARGS)
+
+# ---------------------------------------------------------------------------
+# Own checks on one stage's database, the final one for sign-off
+# ---------------------------------------------------------------------------
+# Every check runs, even after a failure, and leaves its log in OWN_OUT. A
+# check passes only on exit status 0 with its own PASS line, so a missing
+# database, a crash or a cut-off log fails.
+OWN_STAGE  ?= 6_final
+OWN_ODB    ?= $(FLOW_RESULTS)/$(OWN_STAGE).odb
+OWN_OUT     = build/own_checks/$(OWN_STAGE)
+OWN_ROAD    = openroad -python -exit -no_init -threads 1
+OWN_CHECKS  = scan_shift reset_x latency tm2_spacing floorplan
+
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
+
+own-checks:
+	@mkdir -p $(OWN_OUT); rm -f $(OWN_OUT)/*.log $(OWN_OUT)/summary.txt; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory own-$$check > $(OWN_OUT)/$$check.log 2>&1; status=$$?; \
+	  verdict=$$(grep -E "^[a-z0-9_]+: (PASS|FAIL)" $(OWN_OUT)/$$check.log | tail -1); \
+	  if [ $$status -eq 0 ] && echo "$$verdict" | grep -q ": PASS"; then result=PASS; \
+	  else result=FAIL; failed=$$((failed + 1)); \
+	    test -n "$$verdict" || verdict="no verdict, status $$status: $$(tail -1 $(OWN_OUT)/$$check.log)"; fi; \
+	  printf "%-4s  %-11s  %4s s  %s\n" $$result $$check $$(($$(date +%s) - start)) "$$verdict" \
+	    | tee -a $(OWN_OUT)/summary.txt; \
+	  grep -E "^(FAIL|MARKER|MISMATCH|FIGURE) |^PASS utilization " $(OWN_OUT)/$$check.log | head -5 \
+	    | sed "s/^/      /" | tee -a $(OWN_OUT)/summary.txt; \
+	done; \
+	if [ $$failed -gt 0 ]; then \
+	  echo "own-checks: FAIL $$failed of $(words $(OWN_CHECKS)) checks on $(OWN_STAGE)" | tee -a $(OWN_OUT)/summary.txt; \
+	  exit 1; \
+	fi; \
+	echo "own-checks: PASS $(words $(OWN_CHECKS)) checks on $(OWN_STAGE)" | tee -a $(OWN_OUT)/summary.txt
+
+own-scan_shift: $(OWN_ODB)
+	$(OWN_ROAD) scripts/scan_shift_sim.py --odb $< --out $(OWN_OUT)/scan_shift
+
+own-reset_x: $(OWN_ODB)
+	python3 scripts/reset_x_check.py --odb $< --out $(OWN_OUT)/reset_x
+
+own-latency: $(OWN_ODB)
+	python3 scripts/latency_check.py --odb $< --out $(OWN_OUT)/latency
+
+own-tm2_spacing: $(OWN_ODB)
+	$(OWN_ROAD) scripts/check_tm2_spacing.py --odb $<
+
+# Utilization, pads, macros, layers and chains; vars.sh is read as it
+# stands, so that no flow file is rebuilt here
+own-floorplan: $(OWN_ODB)
+	$(OWN_ROAD) scripts/check_floorplan.py --odb $< --vars $(FLOW_VARS) --plan $(FLOW_PLAN)/floorplan.json

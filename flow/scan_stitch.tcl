@@ -247,7 +247,8 @@ for { set i 0 } { $i < $chain_count } { incr i } {
 
   # A synchronizer's first stage may feed nothing but its second stage, so
   # it may not end a chain or a domain's run ahead of a lockup latch. It
-  # trades places with the nearest other register of its run.
+  # trades places with the nearest other rising-edge register of its run,
+  # which may be the chain's head.
   set last [expr { [llength $order] - 1 }]
   for { set k 0 } { $k <= $last } { incr k } {
     set flop [lindex $order $k]
@@ -259,7 +260,7 @@ for { set i 0 } { $i < $chain_count } { incr i } {
     }
     for { set j [expr { $k - 1 }] } { $j >= 0 } { incr j -1 } {
       set other [lindex $order $j]
-      if { [lindex $other 3] ne [lindex $flop 3] || ($j == 0 && $i != $lead_chain) } {
+      if { [lindex $other 3] ne [lindex $flop 3] } {
         set j -1
         break
       }

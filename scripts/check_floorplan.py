@@ -53,6 +53,9 @@ def box_of(box):
 # ---------------------------------------------------------------------------
 # Utilization and keep-out
 # ---------------------------------------------------------------------------
+# Utilization is the area of the row cells and macros over the core less the
+# keep-out square. Row fill and decaps (LEF class CORE SPACER) only close
+# the gaps, so they are not counted. Antenna diodes and taps are counted.
 def check_area(block, target, stage):
     dbu = block.getDbUnitsPerMicron()
     core = box_of(block.getCoreArea())
@@ -61,7 +64,8 @@ def check_area(block, target, stage):
     side = width * KEEPOUT_FRACTION
     keepout = (core[2] - round(side * dbu), core[1], core[2], core[1] + round(side * dbu))
 
-    cells = macros = 0.0
+    cells = macros = fill = 0.0
+    counts = {"CORE_SPACER": 0, "CORE_ANTENNACELL": 0, "CORE_WELLTAP": 0}
     inside = []
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -70,9 +74,12 @@ def check_area(block, target, stage):
         if master.getName().startswith("bondpad"):
             continue
         area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.getType() in counts:
+            counts[master.getType()] += 1
         if master.isBlock():
             macros += area
         elif master.isFiller():
+            fill += area
             continue
         else:
             cells += area
@@ -80,6 +87,8 @@ def check_area(block, target, stage):
             inside.append(inst.getName())
     free = width * height - side * side
     utilization = (cells + macros) / free
+    print(f"area: {counts['CORE_SPACER']} fill cells ({fill:.0f} um2) not counted, "
+          f"{counts['CORE_ANTENNACELL']} antenna diodes and {counts['CORE_WELLTAP']} taps counted")
     figures = (f"utilization {100 * utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
                f"core {width:.2f} x {height:.2f} um less keep-out {side:.2f} um), {stage} target "
                f"{100 * target:.1f} +- {100 * TOLERANCE:.0f}%")

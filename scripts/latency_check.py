@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # latency_check.py  Input FIFO read to output FIFO write latency
 # ---------------------------------------------------------------------------
-# Run as: python3 scripts/latency_check.py [--netlist FILE | --rtl] [--out DIR]
+# Run as: python3 scripts/latency_check.py [--netlist FILE | --odb DB | --rtl] [--out DIR]
 
 import argparse
 import glob
@@ -14,7 +14,8 @@ import time
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from reset_x_check import (REPOSITORY, CLK_PERIOD_NS, RESET_NS, bench_head, chip_ports,  # noqa: E402
-                           fail, model_files, netlist_from_database, newest_database, simulate)
+                           fail, given_database, model_files, netlist_from_database, newest_database,
+                           simulate)
 
 # Nets kept by synthesis: the read side's accept of the input FIFO, which
 # equals the core's read once the fill has ended, and the register that
@@ -136,6 +137,7 @@ def main():
     parser = argparse.ArgumentParser()
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--netlist", help="netlist of irb_chip (default: one written from the newest database)")
+    source.add_argument("--odb", help="database to write the netlist from")
     source.add_argument("--rtl", action="store_true", help="simulate the RTL")
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "build/latency"), help="work folder")
     parser.add_argument("--expect", type=int, default=EXPECTED_CYCLES, help="cycles from read to write")
@@ -158,7 +160,7 @@ def main():
             netlist = os.path.abspath(args.netlist)
             print(f"netlist  {netlist}")
         else:
-            odb = newest_database()
+            odb = given_database(args.odb) if args.odb else newest_database()
             netlist = netlist_from_database(odb, args.out)
             print(f"database {odb}")
         text = chip_ports(netlist)

@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # reset_x_check.py  Unknown outputs after reset in four-state simulation
 # ---------------------------------------------------------------------------
-# Run as: python3 scripts/reset_x_check.py [--netlist FILE] [--out DIR]
+# Run as: python3 scripts/reset_x_check.py [--netlist FILE | --odb DB] [--out DIR]
 
 import argparse
 import os
@@ -66,6 +66,12 @@ def newest_database():
     return max(found, key=os.path.getmtime)
 
 
+def given_database(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    return os.path.abspath(path)
+
+
 def defined_modules(paths):
     names = set()
     for path in paths:
@@ -76,7 +82,7 @@ def defined_modules(paths):
 
 def write_database_netlist(odb, netlist):
     """Runs inside openroad -python. Bond pads only cover a pad's net, and
-    pad fillers and corners carry no signal, so all are left out."""
+    pad fillers, corners and row fill carry no signal, so all are left out."""
     from openroad import Design, Tech
 
     tech = Tech()
@@ -88,6 +94,9 @@ def write_database_netlist(odb, netlist):
     removed = set()
     for inst in block.getInsts():
         master = inst.getMaster()
+        if master.isFiller():
+            removed.add(master.getName())
+            continue
         if master.isBlock() or master.getName() in models:
             continue
         if master.getType() != "COVER" and any(pin.getNet() is not None and pin.getSigType() not in ("POWER", "GROUND")
@@ -317,7 +326,9 @@ def judge(lines):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", help="netlist of irb_chip (default: one written from the newest database)")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--netlist", help="netlist of irb_chip (default: one written from the newest database)")
+    source.add_argument("--odb", help="database to write the netlist from")
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "build/x_check"), help="work folder")
     parser.add_argument("--write-netlist", nargs=2, metavar=("ODB", "NETLIST"), help=argparse.SUPPRESS)
     args = parser.parse_args()
@@ -334,7 +345,7 @@ def main():
         netlist = os.path.abspath(args.netlist)
         print(f"netlist  {netlist}")
     else:
-        odb = newest_database()
+        odb = given_database(args.odb) if args.odb else newest_database()
         netlist = netlist_from_database(odb, args.out)
         print(f"database {odb}")
     text = chip_ports(netlist)

@@ -181,8 +181,8 @@ def main():
         lengths.append(sum(1 for cell in cells if not LOCKUP.match(cell.getMaster().getName())))
     cycles = max(lengths) + EXTRA_CYCLES
 
-    # Bond pads are covers with no function. Any other cell without a model
-    # may carry no signal.
+    # Bond pads are covers with no function, and row fill carries no signal.
+    # Any other cell without a model may carry no signal either.
     models = defined_modules(CELL_MODELS + [PAD_MODEL])
     srams = set()
     removed = set()
@@ -191,6 +191,8 @@ def main():
         name = master.getName()
         if master.isBlock():
             srams.add(name)
+        elif master.isFiller():
+            removed.add(name)
         elif name not in models:
             if master.getType() != "COVER" and any(pin.getNet() is not None and pin.getSigType() not in ("POWER", "GROUND")
                    for pin in inst.getITerms()):
