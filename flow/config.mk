@@ -113,6 +113,9 @@ export SKIP_ANTENNA_REPAIR   = 1
 # with those outputs left out.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Clock nets without their non-default rule in detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(IRB_FLOW)/route_clock_rules.tcl
+
 # Timing repair on the extracted detailed routes, ahead of the fill cells
 export PRE_FILLCELL_TCL = $(IRB_FLOW)/repair_routed.tcl
 
@@ -133,5 +136,7 @@ $(IRB_RESULTS)/3_4_place_resized.odb: $(IRB_FLOW)/repair_placed.tcl
 $(IRB_RESULTS)/3_5_place_dp.odb: $(IRB_FLOW)/repair_detailed.tcl
 $(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/repair_clocked.tcl $(IRB_FLOW)/balance_outputs.tcl \
                              $(IRB_CONSTRAINTS)/irb_chip_flow.sdc
-$(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_supplies.tcl
+$(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_supplies.tcl \
+                             $(IRB_FLOW)/route_layers.tcl
+$(IRB_RESULTS)/5_2_route.odb: $(IRB_FLOW)/route_clock_rules.tcl
 $(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_routed.tcl $(IRB_FLOW)/extract_routed.tcl

@@ -124,6 +124,45 @@ foreach net [dict values $changed_nets] {
     odb::dbWire_destroy $wire
   }
 }
+
+# Nets at the router's last markers
+# The markers left by detailed routing sit where double-spaced clock nets
+# meet crowded Metal2 pin access. Those nets lose their wires, and clock
+# nets their non-default rule, so that both routers take them again. A
+# pin is reconnected to mark the net for the incremental global route.
+set marker_nets [dict create]
+set drc_report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach line [split [read $drc_report] "\n"] {
+  if { [regexp {srcs:(.*)} $line -> sources] } {
+    foreach source $sources {
+      if { [regexp {^net:(.+)$} $source -> name] } {
+        set net [$block findNet $name]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          dict set marker_nets $name $net
+        }
+      }
+    }
+  }
+}
+close $drc_report
+unset_dont_touch $test_cells
+foreach net [dict values $marker_nets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm ne "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+set_dont_touch $test_cells
+puts "Nets at router markers rerouted: [dict size $marker_nets]"
+
 puts "Nets rerouted: [dict size $changed_nets]"
 global_route -end_incremental
 

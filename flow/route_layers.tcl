@@ -20,8 +20,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Capacity held back
 # Metal2 carries most pin access, so the global router leaves most of it to
 # the detailed router. Horizontal capacity is the scarcer one over the
-# association array, where Metal3 at 0.5 and Metal5 at 0.15 overflowed.
+# association array, where Metal3 at 0.5 and Metal5 at 0.15 overflowed, and
+# Metal3 at 0.4 with Metal5 at 0.1 left two gcells one track over.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal5 0.05

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# save_image.tcl  Picture of the placed chip
+# save_image.tcl  Pictures of the chip's layout and congestion
 # ---------------------------------------------------------------------------
 
 read_db $::env(IRB_IMAGE_ODB)
@@ -15,6 +15,13 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# Congestion as the placement-based RUDY estimate, over the cells alone
+if { [info exists ::env(IRB_IMAGE_KIND)] && $::env(IRB_IMAGE_KIND) eq "congestion" } {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+}
 
 # About 1,600 pixels across the die
 set side [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
