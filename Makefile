@@ -31,6 +31,30 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # ===========================================================================
+# Sign-off
+# ===========================================================================
+# The whole chip from a clean checkout to the sealed and filled GDS, then
+# the sign-off command, the concurrent MBIST power and the own checks. All
+# three run, and the target fails at the end if any of them failed.
+SIGNOFF_CORES = 8
+MBIST_POWER   = -D power_run=test=mbist,case=bitmap_fill:throughput -D power_mode=mbist \
+                -D power_from=mbist_start_ns -D power_to=mbist_end_ns
+
+.PHONY: signoff power-mbist
+
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory power-mbist || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Power and static drop of the concurrent MBIST load, with its own folder
+power-mbist:
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) \
+	  $(MBIST_POWER) --out build/signoff/power_mbist
+
+# ===========================================================================
 # Physical flow
 # ===========================================================================
 # ORFS runs from this directory with flow/config.mk. Each ORFS stage is
@@ -60,7 +84,7 @@ TIMED_MODES   = func mbist
 TIMED_CORNERS = slow fast
 
 .PHONY: synth floorplan place cts route final chip-gds ci-flow flow-check floorplan-check \
-        placed-timing clocked-timing scan-sim layout-image clean-flow
+        placed-timing clocked-timing scan-sim layout-image route-images doc-image clean-flow
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -97,20 +121,25 @@ final: route
 # ---------------------------------------------------------------------------
 # Chip GDS: seal ring and fill on the merged layout
 # ---------------------------------------------------------------------------
-# The seal ring takes the outer 70 um of the die, inside the pad ring's
-# offset. Activ and GatPoly fill are left out, since the kit's script runs
-# for hours on a die of this size.
+# The kit's seal ring is placed as a cell in irb_chip, in the outer 70 um
+# of the die that the pad ring leaves free. flow/chip_fill.py then tiles
+# Activ, GatPoly and Metal1 to Metal5 fill into irb_chip in about two
+# minutes. Activ and GatPoly fill keep out of every placed cell. Metal fill
+# keeps out of the pads, out of the macros on the layers that they draw,
+# and at least 0.45 um off any other metal.
+# The kit's filler script is not used, since its Activ and GatPoly step
+# runs for hours on a die of this size.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 CHIP_GDS    = $(FLOW_RESULTS)/6_final.gds
 SEALED_GDS  = $(FLOW_RESULTS)/6_2_sealed.gds
 
-chip-gds: $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_PLAN)/outline.mk
+chip-gds: $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_PLAN)/outline.mk flow/chip_fill.py
 	side=$$(awk '/^export DIE_AREA/ { print $$6 }' $(FLOW_PLAN)/outline.mk); \
 	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$(SEALED_GDS) \
 	  -rd width=$$side -rd height=$$side
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(SEALED_GDS)
+	$(KLAYOUT_KIT) -r flow/chip_fill.py -rd input=$(SEALED_GDS) -rd output=$(CHIP_GDS)
 
 # ---------------------------------------------------------------------------
 # Continuous integration: through global placement, then the checks
@@ -176,10 +205,21 @@ layout-image: $(FLOW_WORK)/irb_chip_placed.png
 $(FLOW_WORK)/irb_chip_placed.png: $(FLOW_RESULTS)/3_place.odb flow/save_image.tcl
 	IRB_IMAGE_ODB=$< IRB_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/save_image.tcl
 
-# Small picture for the README, scaled down by this target from the full one
-doc-image: $(FLOW_WORK)/irb_chip_placed.png
+# Routed chip, and the congestion estimate over the globally routed cells
+route-images: $(FLOW_WORK)/irb_chip_routed.png $(FLOW_WORK)/irb_chip_congestion.png
+
+$(FLOW_WORK)/irb_chip_routed.png: $(FLOW_RESULTS)/6_final.odb flow/save_image.tcl
+	IRB_IMAGE_ODB=$< IRB_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/save_image.tcl
+
+$(FLOW_WORK)/irb_chip_congestion.png: $(FLOW_RESULTS)/5_1_grt.odb flow/save_image.tcl
+	IRB_IMAGE_KIND=congestion IRB_IMAGE_ODB=$< IRB_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/save_image.tcl
+
+# Small pictures for the README and the specification, scaled down here
+doc-image: $(FLOW_WORK)/irb_chip_routed.png $(FLOW_WORK)/irb_chip_congestion.png
 	mkdir -p doc/images
-	convert $< -resize 560x560 doc/images/irb_chip_placed.png
+	convert $(FLOW_WORK)/irb_chip_routed.png -resize 560x560 doc/images/irb_chip_routed.png
+	convert $(FLOW_WORK)/irb_chip_congestion.png -resize 560x560 doc/images/irb_chip_congestion.png
 
 clean-flow:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_OBJECTS) $(FLOW_PLAN) \

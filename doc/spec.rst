@@ -551,8 +551,19 @@ Utilization planned with the clock tree  52.8%
 
 The ring space holds the seal ring, the 70 um bond pads, the 180 um pad
 cells and the core ring. An edge takes up to 25 pad cells between its 180 um
-corners at the 80 um pad width, and the busiest edges hold 21. The outline
-is fixed at RTL freeze and never grows after it.
+corners at the 80 um pad width, and the busiest edges hold 21.
+
+The outline was fixed at RTL freeze (commit 1d9e9d5) and never grows after
+it. Its sides are given below, and sign-off holds the die to them as goals.
+
+===========================  ==========================
+Item                         Value
+===========================  ==========================
+Die                          2,412.00 x 2,412.00 um
+Die area                     5.818 mm2
+Core                         1,685.76 x 1,685.88 um
+Keep-out, southeast corner   280.96 x 280.96 um
+===========================  ==========================
 
 9.2 Macros
 ----------

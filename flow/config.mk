@@ -116,8 +116,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Clock nets without their non-default rule in detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(IRB_FLOW)/route_clock_rules.tcl
 
-# Timing repair on the extracted detailed routes, ahead of the fill cells
-export PRE_FILLCELL_TCL = $(IRB_FLOW)/repair_routed.tcl
 
 # Plain fill only, since the decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -139,4 +137,3 @@ $(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/repair_clocked.tcl $(IRB_FLOW)/balance_o
 $(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_supplies.tcl \
                              $(IRB_FLOW)/route_layers.tcl
 $(IRB_RESULTS)/5_2_route.odb: $(IRB_FLOW)/route_clock_rules.tcl
-$(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_routed.tcl $(IRB_FLOW)/extract_routed.tcl

@@ -137,13 +137,18 @@ def check_area(block, target, stage):
     check(not wires, f"no signal wire in the keep-out ({len(wires)} nets)")
 
 
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            yield item.shape
+
+
 def wire_boxes(wire):
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
-    while True:
-        shape = odb.dbShape()
-        if not decoder.next(shape):
-            break
+    for shape in wire_shapes(wire):
         yield (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
 
 
@@ -218,12 +223,7 @@ def check_layers(block, settings):
         wire = net.getWire()
         if wire is None:
             continue
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
-                break
+        for shape in wire_shapes(wire):
             if shape.isVia():
                 continue
             layer = shape.getTechLayer().getName()

@@ -66,18 +66,24 @@ def wire_shapes(block, layer):
         wire = net.getWire()
         if wire is None:
             continue
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
-                break
+        for shape in wire_path_shapes(wire):
             if shape.isVia():
                 via = shape.getTechVia() or shape.getVia()
                 shapes += [(rect, name, "via") for rect in via_boxes(via, shape.getViaXY(), layer)]
             elif shape.getTechLayer() == layer:
                 shapes.append(((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), name, "wire"))
     return shapes
+
+
+def wire_path_shapes(wire):
+    """Every shape of a routed wire, path by path."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            yield item.shape
 
 
 def cell_shapes(block, layer, kit):

@@ -117,3 +117,14 @@ workload = "$power_run"
 mode     = "$power_mode"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
+
+# ---------------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "die_width_um"
+max    = 2412.0
+
+[[goal]]
+figure = "die_height_um"
+max    = 2412.0
