@@ -37,7 +37,7 @@ ci-early: ci-flow
 # the sign-off command, the concurrent MBIST power and the own checks. All
 # three run, and the target fails at the end if any of them failed.
 SIGNOFF_CORES = 8
-MBIST_POWER   = -D power_run=test=mbist,case=bitmap_fill:throughput -D power_mode=mbist \
+MBIST_POWER   = -D power_run=test=mbist,case=bitmap_fill_throughput -D power_mode=mbist \
                 -D power_from=mbist_start_ns -D power_to=mbist_end_ns
 
 .PHONY: signoff power-mbist
@@ -60,7 +60,7 @@ power-mbist:
 # ORFS runs from this directory with flow/config.mk. Each ORFS stage is
 # rebuilt only when its inputs are newer than its database.
 
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= main
 FLOW_CONFIG   = $(CURDIR)/flow/config.mk
 FLOW_WORK     = build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/irb_chip/$(FLOW_VARIANT)

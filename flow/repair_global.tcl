@@ -34,17 +34,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Global routes again from scratch
-# Each incremental round above reroutes the changed nets around gcells that
-# the first route had filled. Once detailed, such detours reached up to 8
-# times a net's half perimeter and 4 ns of setup. A full route with its
-# congestion iterations lays every net again.
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
 # Antenna diodes with margin
 # Detailed routes run longer than their guides, so the repair aims 30%
 # below the ratio limits and detailed routing seldom needs another round.

@@ -9,7 +9,10 @@ Run table
 Each row is one run of the flow that decided something. Slack is at the slow
 corner in the ``func`` mode, with ideal clocks before the clock tree; hold is
 the worst hold slack with ideal clocks, which the clock tree and hold repair
-change. Cell area counts standard cells without fill. Runs that were made
+change. From the clock tree on, clocks are propagated, and the sign-off row
+gives the worst hold over all modes and corners. The last global route is
+the full route after repair of flow variant ``fix``. Cell area counts
+standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
 below each run give the detail.
 
@@ -27,4 +30,9 @@ Commit    Slots    Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC   
 26c0353   24       global route  -6.004    -391.1     -0.233    0         n/a    780,891      ``route.rst``
 26c0353   24       global route  -0.318    -1.26      +0.094    0         n/a    786,717      ``route.rst``
 26c0353   24       route pass 7  n/a       n/a        n/a       0         28     786,717      ``route.rst``
+1d9e9d5   24       global route  n/a       n/a        n/a       2         n/a    n/a          ``route_main.rst``
+5bb53b5   24       global route  +0.050    0          +0.022    0         n/a    n/a          ``route_main.rst``
+5bb53b5   24       route         n/a       n/a        n/a       0         0      n/a          ``route_main.rst``
+087a95e   24       sign-off      -5.262    -1,042     -0.696    0         9      787,620      ``signoff_first.rst``
+087a95e   24       global route  n/a       n/a        n/a       2         n/a    n/a          ``route_main.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

@@ -76,9 +76,24 @@ the median, 3.0 times at the 99th percentile and 8.4 times at worst.
 The cause is taken to be the incremental global routes after each repair
 and antenna round in ``flow/repair_global.tcl``: they reroute every
 changed net around gcells that the first route had filled, and the repair
-that follows is timed on the estimate it made before. This was read from
-the guides and lengths above; a run without the incremental rounds was
-not made.
+that follows is timed on the estimate it made before.
+
+A full global route after the repairs was tried as flow variant ``fix``
+(from the clocked database of ``main``). It overflowed:
+
+.. code-block:: text
+
+   Metal3          682122        248363           36.41%             1 /  0 /  1
+   Metal5          931347        249152           26.75%             1 /  0 /  1
+   Total          2510629        775963           30.91%             2 /  0 /  2
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The repairs raise the demand from 721,628 to 775,963 tracks, mostly over
+the association array, so the incremental routes had hidden a real
+shortage there rather than made one. The change was taken back, so that
+the committed flow builds the layout that was signed off here. Closing
+setup needs less repair in that area (more core room over the array, or
+fewer and shorter detours at placement), not another routing setting.
 
 4. Repair on the routed database
 ================================
