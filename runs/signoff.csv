@@ -1,0 +1,13 @@
+name,figure,value
+irb_chip,bench_cycles_per_sample,1.9999
+irb_chip,bench_mbist_end_ns,243682
+irb_chip,bench_mbist_start_ns,103682
+irb_chip,bench_stream_end_ns,1.1089e+06
+irb_chip,bench_stream_start_ns,52920
+irb_chip,cell_area_um2,787620
+irb_chip,core_area_um2,2.84199e+06
+irb_chip,die_area_um2,5.81774e+06
+irb_chip,hold_slack_ns,-0.695679
+irb_chip,period_ns,8.51
+irb_chip,power_mw,48.8864
+irb_chip,setup_slack_ns,-5.2624
