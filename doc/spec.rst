@@ -595,6 +595,16 @@ TopMetal2   10.0 um   100.8 um   Straps, 40.4 um apart, beyond rule TM2.bR
 
 Signals route on Metal2 to Metal5, and no wire lies above TopMetal2.
 
+9.4 Seal ring and fill
+----------------------
+
+The kit's seal ring is placed in the outer 70 um of the die, which the pad
+ring leaves free. Fill is drawn into the top cell in tiles, away from the
+pad ring, the bond pads and the seal ring. Activ squares with GatPoly bars
+fill the free area outside the cells, and Metal1 to Metal5 take squares of two
+sizes outside every drawn shape, with 0.3 um of space to it. The core rows
+hold filler cells without decap.
+
 10. Timing budget
 =================
 
