@@ -88,6 +88,17 @@ before the clk tree's leaves), with the input FIFO's words into
 ``u_core.stage0_sample`` behind it. The flow repairs hold only with the
 functional constraints, so these paths get no delay.
 
+Clock tree fanout
+=================
+
+The electrical check finds one clock pin over the kit's fanout limit of 8:
+``clkbuf_0__41837_`` (``sg13g2_buf_16``), the root buffer of the gated
+clock behind ``_84367_``, drives all sixteen fourth-level buffers of its
+tree directly, over 366 um of wire. The tree builder left out the levels
+between, so its leaf clusters of 8 did not bound the root. The clock slew
+of 709 ps at the typical corner lies behind it. The limit must be given to
+the tree builder for every level, not only through the cluster size.
+
 Power and static drop
 =====================
 
