@@ -95,9 +95,15 @@ The electrical check finds one clock pin over the kit's fanout limit of 8:
 ``clkbuf_0__41837_`` (``sg13g2_buf_16``), the root buffer of the gated
 clock behind ``_84367_``, drives all sixteen fourth-level buffers of its
 tree directly, over 366 um of wire. The tree builder left out the levels
-between, so its leaf clusters of 8 did not bound the root. The clock slew
-of 709 ps at the typical corner lies behind it. The limit must be given to
-the tree builder for every level, not only through the cluster size.
+between, so its leaf clusters of 8 did not bound the root. The limit must
+be given to the tree builder for every level, not only through the cluster
+size.
+
+The clock slew of 709 ps at the typical corner comes from detours on clock
+nets. The worst pin, ``u_core.u_assoc.stage2_peak[0]_reg/CLK``, hangs on
+the leaf net ``clknet_4_7_0__41833_`` (behind the gate ``_84363_``), which
+has five loads and 2,982 um of wire, and the trunk net
+``clknet_3_2_0_clk_core`` above that gate has six loads and 1,982 um.
 
 Power and static drop
 =====================
