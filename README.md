@@ -21,13 +21,16 @@ placement's congestion estimate on the same layout.
 
 The design is not signed off. The whole chip has been taken to a routed,
 sealed and filled GDS (flow variant `main`), and one whole run of
-`signoff run signoff/irb_chip.toml` on commit 087a95e gave SIGNOFF FAIL, with every failure on the pending list.
-Function, logic, crossings, layout, power, static drop, LVS, goals and the
-constraint checks pass. Setup misses by 5.26 ns at the slow corner, because the repair at
-global route left long detours over the association array
-(`runs/route_main.rst`), and slew, capacitance, clock slew and several hold
-paths fail with it. DRC finds only density faults, in the Metal2 to Metal4 fill over the
-association array. Each open item has a row in
+`signoff run signoff/irb_chip.toml` on commit 087a95e gave SIGNOFF FAIL,
+with every failure on the pending list. Function, logic, crossings,
+layout, power, static drop, LVS, goals and the constraint checks pass.
+Setup misses by 5.26 ns at the slow corner, because the repair at global
+route left long detours over the association array (`runs/route_main.rst`),
+and slew, capacitance, clock slew and several hold paths fail with it. DRC
+finds only density faults, in the Metal2 to Metal4 fill over the
+association array. There is no timing repair on the routed database yet,
+the scan capture patterns are not built, and `make signoff` has not been
+run end to end from a clean checkout. Each open item has a row in
 `signoff/pending`.
 
 The RTL is frozen at commit 1d9e9d5, and with it the outline: a die of
@@ -52,7 +55,7 @@ below.
 | Cells | about 31,000 | 37,410 logic cells at `N_SLOTS` 24 (`runs/slots.rst`) | `make synth` |
 | Scan | 8 chains within 2 flip-flops, lockup latches | 7 of 620 and 1 of 621 flip-flops, 11 latches; shift simulation passes on the final netlist | `make own-checks`, 087a95e |
 | MBIST pass and readout | on the final netlist | pass run and result readout pass in the gate-level bench | whole sign-off run, 087a95e |
-| Static IR drop | 1.6% per rail at the heavier workload's power | 0.23% VDD and 0.22% VSS (2.82 mV) at the video's 48.9 mW; 0.23% and 0.21% at the MBIST load's 28.7 mW | whole sign-off run and `make power-mbist`, 087a95e |
+| Static IR drop | 1.6% per rail at the heavier workload's power | 0.23% VDD (2.82 mV) and 0.22% VSS at the video's 48.9 mW; 0.23% and 0.21% at the MBIST load's 28.7 mW | whole sign-off run and `make power-mbist`, 087a95e |
 | Power | both heavy workloads recorded | dense-interference video 48.9 mW (the heavier, and the sign-off workload); concurrent MBIST 28.7 mW | whole sign-off run and `make power-mbist`, 087a95e |
 | DRC and LVS | no marker | DRC: only M2.j and the Metal2 to Metal4 window density rules fail (9 markers); LVS passes | whole sign-off run, 087a95e |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no marker in 3,559 shapes | `make own-checks`, 087a95e |
