@@ -119,3 +119,8 @@ density = true
 [[goal]]
 figure = "bench_cycles_per_sample"
 max    = 2.0
+
+# Outline fixed at RTL freeze: a die of 2,412 x 2,412 um, which never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 5817744.0
