@@ -24,15 +24,23 @@ METALS        = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5"
 DRAWN, FILLER, NOFILL = 0, 22, 23
 
 # ---------------------------------------------------------------------------
-# Spacings (um)
+# Spacings and sizes (um)
 # ---------------------------------------------------------------------------
-# The fill shapes sit inside their tile with a margin of their own, so the
-# space to an obstacle is the keep-out plus that margin.
 SEAL_SPACE    = 5.0
 PAD_SPACE     = 2.0
 DEVICE_SPACE  = 1.5
-METAL_SPACE   = 0.3
 TRANS_SPACE   = 1.0
+FILL_SPACE    = 0.42
+FILL_WIDTH    = 1.0
+FILL_SIZE     = 5.0
+
+# Every fill square sits at least TILE_MARGIN inside its tile box. Tile
+# boxes keep METAL_SPACE off the metal and the next pass keeps TILE_GAP off
+# the tile boxes of the passes before, so that any two fill shapes, and fill
+# and metal, end up FILL_SPACE apart.
+TILE_MARGIN   = 0.15
+METAL_SPACE   = FILL_SPACE - TILE_MARGIN
+TILE_GAP      = FILL_SPACE - 2 * TILE_MARGIN
 
 # The pad ring and bond pads take no fill on any layer. Standard cells keep
 # the metal fill out by their shapes, macros by their outline.
@@ -55,13 +63,14 @@ METAL_LARGE = ((0, 0, 4.0, 4.0), (4.0, 4.0),   [(None, (0.50, 0.50, 3.50, 3.50))
 METAL_SMALL = ((0, 0, 1.6, 1.6), (1.6, 1.6),   [(None, (0.30, 0.30, 1.30, 1.30))])
 METAL_FINE  = ((0, 0, 1.3, 1.3), (1.43, 1.43), [(None, (0.15, 0.15, 1.15, 1.15))])
 
-# Metal1 and Metal2 have the least drawn metal. The fine tile boxes overlap
-# their neighbours' margins, so that at any offset one square fits between
-# the supply rails of a row (3.34 apart) and filler cells take fill too.
+# The fine tile puts one square between the supply rails of a row (3.34
+# apart) at any offset, so that filler cells take Metal1 fill too. Metal2 to
+# Metal4 fall short of their density over the logic, where most of the room
+# lies in channels between the routes that no tile fits, so their second
+# pass fills shapes instead of tiles.
 FIRST_TILE  = {"Metal1": METAL_DENSE, "Metal2": METAL_LARGE, "Metal3": METAL_LARGE,
                "Metal4": METAL_LARGE, "Metal5": METAL_LARGE}
-SECOND_TILE = {"Metal1": METAL_FINE,  "Metal2": METAL_FINE,  "Metal3": METAL_SMALL,
-               "Metal4": METAL_SMALL, "Metal5": METAL_SMALL}
+SECOND_TILE = {"Metal1": METAL_FINE,  "Metal5": METAL_SMALL}
 
 # ---------------------------------------------------------------------------
 # Layout
@@ -175,13 +184,41 @@ def fill_cell(name, tile, gds=None):
     return cell
 
 
+# A polygon that takes no tile at all goes to the unfilled region, not to
+# the remaining parts, so both are passed on to the next pass.
 def fill(region, cell, tile, remaining=None):
     box = pya.Box(*[um(value) for value in tile[0]])
     step_x = pya.Vector(um(tile[1][0]), 0)
     step_y = pya.Vector(0, um(tile[1][1]))
+    unfilled = pya.Region()
     top.fill_region(region, cell.cell_index(), box, step_x, step_y, pya.Point(0, 0),
-                    remaining, pya.Vector(0, 0), None)
+                    remaining, pya.Vector(um(TILE_GAP), um(TILE_GAP)), unfilled)
+    if remaining is not None:
+        remaining.insert(unfilled)
     return sum(parent.inst().size() for parent in cell.each_parent_inst())
+
+
+# The rest of the fill area is filled with its own outline, opened to the
+# minimum width and cut into pieces of at most FILL_SIZE. The opening sizes
+# by 1 dbu less than half the width, so that strips of exactly FILL_WIDTH
+# stay. Cuts and openings can leave two pieces closer than FILL_SPACE where
+# a narrow neck was dropped, and such pieces are removed.
+def fill_shapes(rest):
+    half = um(FILL_WIDTH) // 2 - 1
+    pitch = um(FILL_SIZE + FILL_SPACE)
+    frame = inside.bbox()
+    columns = pya.Region()
+    rows = pya.Region()
+    for x in range(frame.left - frame.left % pitch, frame.right, pitch):
+        columns.insert(pya.Box(x - um(FILL_SPACE), frame.bottom, x, frame.top))
+    for y in range(frame.bottom - frame.bottom % pitch, frame.top, pitch):
+        rows.insert(pya.Box(frame.left, y - um(FILL_SPACE), frame.right, y))
+
+    shapes = rest.sized(-um(TILE_MARGIN)).sized(-half).sized(half)
+    shapes = (shapes - columns - rows).sized(-half).sized(half)
+    faults = (shapes.space_check(um(FILL_SPACE)).polygons(1)
+              + shapes.width_check(um(FILL_WIDTH)).polygons(1))
+    return shapes.not_interacting(faults)
 
 
 def report(name, cell, count):
@@ -223,8 +260,14 @@ for name, gds in METALS.items():
     rest = pya.Region()
     cell = fill_cell(f"irb_fill_{name.lower()}_large", FIRST_TILE[name], gds)
     report(f"{name} large", cell, fill(region, cell, FIRST_TILE[name], rest))
-    cell = fill_cell(f"irb_fill_{name.lower()}_small", SECOND_TILE[name], gds)
-    report(f"{name} small", cell, fill(rest, cell, SECOND_TILE[name]))
+    if name in SECOND_TILE:
+        cell = fill_cell(f"irb_fill_{name.lower()}_small", SECOND_TILE[name], gds)
+        report(f"{name} small", cell, fill(rest, cell, SECOND_TILE[name]))
+    else:
+        shapes = fill_shapes(rest)
+        top.shapes(layer((gds, FILLER))).insert(shapes)
+        print(f"chip_fill: {name + ' shapes':<14} {shapes.count():>7} shapes "
+              f"{gds}/{FILLER} +{shapes.area() * dbu * dbu / die_area:.2%}")
 
 # ---------------------------------------------------------------------------
 # Output
