@@ -169,6 +169,9 @@ module irb_chip_tb;
   // Clocks
   // ==========================================================================
   real clk_period = 8.51;
+  // Allowance for pad and clock tree delays at output sampling points,
+  // zero without timing
+  real pad_ns     = 0.0;
   real smp_period = 20.0;
   real tck_period = 50.0;
   real spi_period;
@@ -251,7 +254,7 @@ module irb_chip_tb;
   logic [15:0] spi_reply;
 
   // Read data is also sampled five clk cycles after each falling edge, the
-  // latest time at which spi_miso must have settled.
+  // latest time at which spi_miso must have settled, plus pad_ns.
   initial begin
     real         half;
     real         settle;
@@ -262,7 +265,7 @@ module irb_chip_tb;
     forever begin
       wait (spi_requests != spi_served);
       half   = spi_period / 2.0;
-      settle = clk_period * 5.0 + 0.05;
+      settle = clk_period * 5.0 + 0.05 + pad_ns;
       data   = 16'h0;
       if (spi_cs_n) begin
         if (spi_check_idle && spi_miso !== 1'b0)
@@ -316,11 +319,15 @@ module irb_chip_tb;
   task automatic spi_expect(input logic [6:0] addr, input logic [15:0] expected,
                             input logic [15:0] mask = 16'hFFFF, input string what = "");
     logic [15:0] value;
+    string       remark;
+    remark = "";
+    if (what != "")
+      remark = {" (", what, ")"};
     spi_read(addr, value);
     checks++;
     if ((value & mask) !== (expected & mask))
       fail($sformatf("SPI read of 0x%02h%s: expected 0x%04h (mask 0x%04h), seen 0x%04h on spi_miso",
-                     addr, what == "" ? "" : {" (", what, ")"}, expected & mask, mask, value & mask));
+                     addr, remark, expected & mask, mask, value & mask));
   endtask
 
   task automatic wait_status_bit(input int bit_index, input int polls, output bit seen);
@@ -584,7 +591,7 @@ module irb_chip_tb;
 
   always @(smp_clk)
     if (vout_clk_watch) begin
-      #0.1;
+      #(0.1 + pad_ns);
       if (vout_clk_watch && vout_clk !== smp_clk)
         fail($sformatf("vout_clk is %b while smp_clk is %b", vout_clk, smp_clk));
     end
@@ -797,25 +804,28 @@ module irb_chip_tb;
     return fallback;
   endfunction
 
-  // +case may name several cases joined by colons
-  function automatic void split_cases(input string list, ref string names[$]);
+  // +case may name several cases joined by colons. The list is held at
+  // module level, because Icarus takes neither a queue by reference nor an
+  // automatic queue.
+  string case_list[$];
+
+  task automatic split_cases(input string list);
     int first = 0;
-    names.delete();
+    case_list.delete();
     for (int i = 0; i <= list.len(); i++)
       if (i == list.len() || list[i] == ":") begin
-        names.push_back(list.substr(first, i - 1));
+        case_list.push_back(list.substr(first, i - 1));
         first = i + 1;
       end
-  endfunction
+  endtask
 
   // Each case after the first starts from a fresh rst_n, as the model does
   task automatic play_cases(input string list);
-    string names[$];
-    split_cases(list, names);
-    foreach (names[i]) begin
+    split_cases(list);
+    foreach (case_list[i]) begin
       if (i > 0)
         pulse_rst_n(rst_min_ns);
-      play_case(names[i]);
+      play_case(case_list[i]);
     end
   endtask
 
@@ -896,11 +906,9 @@ module irb_chip_tb;
   // test=tracks
   // ==========================================================================
   task automatic test_tracks();
-    string names[$];
-
-    split_cases(case_or("tracks"), names);
-    foreach (names[i]) begin
-      case_name = names[i];
+    split_cases(case_or("tracks"));
+    foreach (case_list[i]) begin
+      case_name = case_list[i];
       if (i > 0)
         pulse_rst_n(rst_min_ns);
       play_case(case_name);
@@ -956,25 +964,14 @@ module irb_chip_tb;
   // ==========================================================================
   // test=spi
   // ==========================================================================
-  typedef struct {
-    logic [6:0]  addr;
-    logic [15:0] reset_value;
-    logic [15:0] mask;
-  } register_t;
-
+  // Read-write registers: address, reset value and implemented bits
   localparam int RW_COUNT = 10;
-  register_t rw_registers [RW_COUNT] = '{
-    '{REG_CTRL,      16'h0000, 16'h000F},
-    '{REG_THRESH,    16'h0400, 16'hFFFF},
-    '{REG_WIN_TOL,   16'h0004, 16'h00FF},
-    '{REG_SPAWN_THR, 16'h0004, 16'hFFFF},
-    '{REG_TRK_CFG,   16'h0043, 16'h00FF},
-    '{REG_GUARD,     16'h0002, 16'h00FF},
-    '{REG_DECAY,     16'h0010, 16'h00FF},
-    '{REG_STALE,     16'h0400, 16'h7FFF},
-    '{REG_HIST_CFG,  16'h0100, 16'hFF0F},
-    '{REG_REC_SEL,   16'h0000, 16'h003F}
-  };
+  logic [6:0]  rw_addr  [RW_COUNT] = '{REG_CTRL, REG_THRESH, REG_WIN_TOL, REG_SPAWN_THR, REG_TRK_CFG,
+                                      REG_GUARD, REG_DECAY, REG_STALE, REG_HIST_CFG, REG_REC_SEL};
+  logic [15:0] rw_reset [RW_COUNT] = '{16'h0000, 16'h0400, 16'h0004, 16'h0004, 16'h0043,
+                                      16'h0002, 16'h0010, 16'h0400, 16'h0100, 16'h0000};
+  logic [15:0] rw_mask  [RW_COUNT] = '{16'h000F, 16'hFFFF, 16'h00FF, 16'hFFFF, 16'h00FF,
+                                      16'h00FF, 16'h00FF, 16'h7FFF, 16'hFF0F, 16'h003F};
 
   logic [15:0] pattern_list [2] = '{16'hA5C3, 16'h5A3C};
   logic [6:0]  read_only [10] = '{REG_ID, REG_TRACKS, REG_SWEEP_LO, REG_SWEEP_HI, REG_QUEUE, REG_SLOTS,
@@ -986,7 +983,7 @@ module irb_chip_tb;
 
   task automatic check_reset_values(input string when, input logic [15:0] slots);
     for (int i = 0; i < RW_COUNT; i++)
-      spi_expect(rw_registers[i].addr, rw_registers[i].reset_value, rw_registers[i].mask, when);
+      spi_expect(rw_addr[i], rw_reset[i], rw_mask[i], when);
     spi_expect(REG_ID, CHIP_ID, 16'hFFFF, when);
     spi_expect(REG_STATUS, 16'h0100, 16'h031F, when);
     spi_expect(REG_DROP_COUNT, 16'h0000, 16'hFFFF, when);
@@ -1029,9 +1026,9 @@ module irb_chip_tb;
     foreach (pattern_list[p]) begin
       pattern = pattern_list[p];
       for (int i = 0; i < RW_COUNT; i++)
-        spi_write(rw_registers[i].addr, pattern ^ 16'(i * 16'h1111));
+        spi_write(rw_addr[i], pattern ^ 16'(i * 16'h1111));
       for (int i = 0; i < RW_COUNT; i++)
-        spi_expect(rw_registers[i].addr, pattern ^ 16'(i * 16'h1111), rw_registers[i].mask, "read back");
+        spi_expect(rw_addr[i], pattern ^ 16'(i * 16'h1111), rw_mask[i], "read back");
     end
 
     // Unused addresses read 0 and ignore writes. Besides the gaps of the map
@@ -1044,7 +1041,7 @@ module irb_chip_tb;
       if (!is_defined(7'(a)) && (a < 7'h20 || is_defined(7'(a & 7'h1F))))
         spi_expect(7'(a), 16'h0000, 16'hFFFF, "unused address");
     for (int i = 0; i < RW_COUNT; i++)
-      spi_expect(rw_registers[i].addr, pattern_list[1] ^ 16'(i * 16'h1111), rw_registers[i].mask,
+      spi_expect(rw_addr[i], pattern_list[1] ^ 16'(i * 16'h1111), rw_mask[i],
                  "after writes to unused addresses");
 
     // Read-only registers ignore writes
@@ -1081,7 +1078,7 @@ module irb_chip_tb;
 
     // Restore the reset values for the video checks below
     for (int i = 0; i < RW_COUNT; i++)
-      spi_write(rw_registers[i].addr, rw_registers[i].reset_value);
+      spi_write(rw_addr[i], rw_reset[i]);
 
     // Time base: preset across the wrap of T, then the running count
     spi_write(REG_TIME_LO, 16'hFFE0);
@@ -1495,17 +1492,17 @@ module irb_chip_tb;
   task automatic test_mbist();
     logic [13:0] result;
     bit          done;
-    string       names[$];
 
     // With two cases or more the first one runs before MBIST, so the
     // read-data registers hold functional data when the March starts. MBIST
     // keeps the registers, so that case's W1C flags are cleared here.
     allow_ns(3.0e6);
+    case_list.delete();
     if ($value$plusargs("case=%s", case_name))
-      split_cases(case_name, names);
-    if (names.size() > 1) begin
-      play_case(names[0]);
-      names.pop_front();
+      split_cases(case_name);
+    if (case_list.size() > 1) begin
+      play_case(case_list[0]);
+      void'(case_list.pop_front());
       spi_write(REG_STATUS, 16'h001C);
     end
     wait_init_done();
@@ -1546,9 +1543,9 @@ module irb_chip_tb;
     mbist_end();
     spi_expect(REG_THRESH, 16'h1357, 16'hFFFF, "after MBIST");
     spi_write(REG_THRESH, 16'h0400);
-    foreach (names[i]) begin
+    foreach (case_list[i]) begin
       after_mbist = 1'b1;
-      play_case(names[i]);
+      play_case(case_list[i]);
     end
 
     // Functional traffic leaves the result of the last run alone
@@ -1816,9 +1813,12 @@ module irb_chip_tb;
   // ==========================================================================
   initial begin
     real period;
+    real allowance;
 
     if ($value$plusargs("period_ns=%f", period))
       clk_period = period;
+    if ($value$plusargs("pad_ns=%f", allowance))
+      pad_ns = allowance;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     if (test_name == "throughput")
