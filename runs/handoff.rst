@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. handoff.rst  Hand-off views of flow variant main
+.. ===========================================================================
+
+===================================
+Hand-off views of flow variant main
+===================================
+
+``make handoff`` (``flow/handoff.mk``) built the views of the final
+database of flow variant ``main`` (``6_final.odb`` of 2026-12-25 19:56 UTC,
+the layout of commit 087a95e) from a tree at commit 9bb3aab with
+uncommitted work in it. The fragment is not yet included by the top
+Makefile, so it ran as:
+
+.. code-block:: sh
+
+   make -f Makefile -f flow/handoff.mk handoff FLOW_VARIANT=main
+
+Two builds from an empty folder took 5 min 1 s and 3 min 59 s, with one
+OpenROAD session at a time on 4 threads. A corner's session took 55 to 73 s
+(32 s of it extraction), a mode's 3 to 6 s, the abstract and netlists 13 s,
+and the read-back in OpenSTA 24 to 28 s. A run on built views rebuilt
+nothing and only rewrote the listing.
+
+1. Views
+========
+
+The views built are listed below, with the sizes from ``MANIFEST.txt``.
+
+================================  ============  ==============================================
+File                              Bytes         Note
+================================  ============  ==============================================
+``irb_chip.gds``                  123,540,448   Copy of ``6_final.gds``, seal ring and 11 fill
+                                                cells found
+``irb_chip.lef``                  22,445        55 pins, one obstruction
+``irb_chip.v``                    5,983,704     Without fill, pad fill, corners, bond pads
+``irb_chip_pg.v``                 7,445,746     The same with supply pins
+``irb_chip_pinout.csv``           4,851         72 pads
+``irb_chip_slow_1p08V_125C.lib``  37,843        func mode
+``irb_chip_typ_1p20V_25C.lib``    37,750        func mode
+``irb_chip_fast_1p32V_m40C.lib``  37,753        func mode
+``irb_chip_*.spef``               61,139,744    Each corner, the same RC
+``irb_chip_func.sdc``             16,928
+``irb_chip_shift.sdc``            15,572
+``irb_chip_capture.sdc``          667,603       Register lists written out
+``irb_chip_mbist.sdc``            16,928
+``irb_chip_jtag.sdc``             16,859
+================================  ============  ==============================================
+
+The parasitics are extracted in each corner's session with
+``extract_parasitics`` and the platform's ``rcx_patterns.rules``, rather
+than read from the flow's SPEF. Apart from the date line, the three SPEF
+files are identical to each other and to ``6_final.spef``, since the rules
+hold one nominal corner.
+
+The read-back in OpenSTA loaded the three models, the netlist, the slow
+SPEF and all five SDC files without a warning:
+
+.. code-block:: text
+
+   handoff_check: func at slow_1p08V_125C, setup -4.394 ns, hold -0.025 ns
+   handoff_check: PASS 3 models, netlist, SPEF and 5 modes
+
+This slack comes from the kit's Liberty and the flow's extraction and was
+not reconciled with the sign-off figure of -5.262 ns on the same layout.
+
+The slow and typical models of the first build had other SHA-256 sums than
+those of the second, at the same sizes. The second build, a rerun of the
+slow session on 4 threads and one on 1 thread gave identical files. The
+first files were overwritten before they were compared, so the cause,
+probably the order of arcs in the written model, is not known.
+
+2. Timing model
+===============
+
+The first model, written from the func SDC as it stands, had two faults.
+The ``sg13g2_buf_4`` driver that the SDC puts on every input was counted
+into every arc. With the generated clock ``vout_clk`` in the SDC, the model
+gave the ``vout_clk`` output two arcs related to ``vout_clk`` itself. With
+the generated clock taken out, the arcs came from ``smp_clk``, but the
+rising-edge arc's fall and the falling-edge arc's rise were measured
+against the wrong edge.
+
+The model SDC is now the written func SDC without ``set_driving_cell`` and
+without ``vout_clk``, and ``flow/forwarded_clock.py`` joins the two good
+tables into one combinational arc from ``smp_clk``. The values at the slow
+corner are given below, before with the drivers and the two edge arcs as
+``write_timing_model`` wrote them, and after the change (outputs at 2 pF).
+The drivers had added 0.25 to 0.30 ns to every clock insertion and
+clock-to-output value.
+
+=====================================  ======================  ===========
+Arc                                    Before ns               After ns
+=====================================  ======================  ===========
+``clk`` insertion, least and greatest  1.640, 3.567            1.393, 3.266
+``smp_clk`` insertion, greatest        2.296                   1.995
+``tck`` insertion, least               0.936                   0.688
+``vin_data[0]`` setup                  0.936                   0.888
+``vout_data[0]`` from ``smp_clk``      8.916                   8.615
+``tdo`` from ``tck`` fall              6.231                   5.871
+``vout_clk`` rise and fall, rising     5.761, 30.732           5.459, 5.322
+edge arc
+``vout_clk`` rise and fall, falling    -9.710, 5.682           in the arc
+edge arc                                                       above
+=====================================  ======================  ===========
+
+3. Checks seen to fail
+======================
+
+Each check was run once on a bad input. A copy of the final database
+without the pad ``u_pad_tdi``, then one without its bond pad, a wrong count
+and a document without the section gave:
+
+.. code-block:: text
+
+   pinout_table: FAIL 71 pads in the ring, expected 72
+   pinout_table: FAIL pad u_pad_tdi has no bond pad
+   pinout_table: FAIL 72 pads in the ring, expected 71
+   pinout_table: FAIL /tmp/ho/interface_nosection.rst has 0 sections titled Pinout, expected 1
+
+Each exited with status 1 and left the document untouched. The read-back
+with the slow model as ``write_timing_model`` wrote it, and the GDS step on
+the merged GDS before the seal ring, gave:
+
+.. code-block:: text
+
+   handoff_check: FAIL irb_chip_slow_1p08V_125C.lib: vout_clk has a Reg Clk to Q arc from smp_clk
+   handoff_check: FAIL irb_chip_slow_1p08V_125C.lib: 0 combinational arcs from smp_clk to vout_clk, expected 1
+   handoff_gds: FAIL irb_chip holds no sealring instance
+
+``make handoff`` on a variant without a final database stopped with
+``No rule to make target``. ``make pinout`` on the final database left the
+interface specification unchanged.
+
+4. Not built or not checked
+===========================
+
+No timing model was written for shift, capture, mbist or jtag, whose timing
+is given by the netlist, SPEF and SDC only. No RC corner beyond the kit's
+nominal one exists, so the SPEF files do not vary. The model has no
+``pg_pin`` groups and no early output delays. The GDS was copied, not run
+through DRC or LVS again, and the abstract and netlists were read only by
+OpenSTA, not by a consumer's place-and-route or simulator. No CDL netlist
+was written. The listed commit is that of a dirty tree, in which other
+flow work was under way, and the database predates it. Timing is not
+closed, so every timing view describes the current layout only.
