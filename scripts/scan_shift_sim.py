@@ -7,7 +7,6 @@
 import argparse
 import os
 import random
-import re
 import subprocess
 import sys
 
@@ -15,13 +14,8 @@ from openroad import Design, Tech
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import CHAINS, trace_chain, LOCKUP  # noqa: E402
-
-PDK = os.environ.get("PDK_ROOT", "")
-CELL_MODELS = [f"{PDK}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-               f"{PDK}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"]
-PAD_MODEL = f"{PDK}/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
-SRAM_MODELS = f"{PDK}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+from scan_netlist import (CELL_MODELS, CHAINS, PAD_MODEL, chain_flops, chip_ports, delayed_cells,  # noqa: E402
+                          fail, sram_stub, unmodelled_masters, write_netlist)
 
 PERIOD_NS = 40
 EXTRA_CYCLES = 256
@@ -32,72 +26,11 @@ HELD = {"rst_n": 1, "trst_n": 1, "test_mode": 1, "scan_en": 1, "spi_cs_n": 1}
 CLOCKS = ("clk", "smp_clk", "tck")
 
 
-def fail(message):
-    print(f"scan_shift_sim: FAIL {message}")
-    sys.exit(1)
-
-
-# ---------------------------------------------------------------------------
-# Netlist and models
-# ---------------------------------------------------------------------------
-def defined_modules(paths):
-    names = set()
-    for path in paths:
-        with open(path) as source:
-            names.update(re.findall(r"^\s*(?:module|primitive)\s+(\w+)", source.read(), re.M))
-    return names
-
-
-def sram_stub(name):
-    """Ports of the kit's macro model with every output held low. Test mode
-    selects the bypass ahead of each read-data register."""
-    path = os.path.join(SRAM_MODELS, f"{name}.v")
-    if not os.path.isfile(path):
-        fail(f"no model of {name} in {SRAM_MODELS}")
-    with open(path) as source:
-        text = source.read()
-    declarations = re.findall(r"^\s*(input|output)\s*(\[[^\]]+\])?\s*(\w+)\s*;", text, re.M)
-    if not declarations:
-        fail(f"no ports read from {path}")
-    lines = [f"module {name} ({', '.join(port for _, _, port in declarations)});"]
-    for direction, width, port in declarations:
-        lines.append(f"  {direction} {width or ''} {port};")
-        if direction == "output":
-            lines.append(f"  assign {port} = 0;")
-    lines.append("endmodule")
-    return "\n".join(lines) + "\n"
-
-
-def delayed_cells(out):
-    """The kit's cell models with a 100 ps delay on each register's Q. With
-    Q in zero time, a register behind a clock gate or tree buffer takes its
-    neighbour's new value on the same edge, and a chain loses bits."""
-    with open(CELL_MODELS[0]) as source:
-        text = source.read()
-    text, count = re.subn(r"\bbuf\s*\(\s*Q\s*,\s*int_fwire_IQ\s*\)", "buf #(0.1) (Q, int_fwire_IQ)", text)
-    if count == 0:
-        fail("no register output found to delay in the cell models")
-    path = os.path.join(out, "sg13g2_stdcell_q_delay.v")
-    with open(path, "w") as target:
-        target.write(text)
-    return path
-
-
 # ---------------------------------------------------------------------------
 # Testbench
 # ---------------------------------------------------------------------------
 def write_bench(path, block, lengths, cycles):
-    widths = {}
-    directions = {}
-    for term in block.getBTerms():
-        if term.getSigType() in ("POWER", "GROUND"):
-            continue
-        match = re.match(r"(\w+)(?:\[(\d+)\])?$", term.getName())
-        if match is None:
-            fail(f"port {term.getName()} not understood")
-        name, bit = match.group(1), match.group(2)
-        widths[name] = max(widths.get(name, 0), int(bit) + 1 if bit else 0)
-        directions[name] = term.getIoType()
+    widths, directions = chip_ports(block)
     if any(name not in directions for name in CLOCKS + tuple(HELD) + ("vin_data", "vout_data")):
         fail("the netlist lacks a clock, test or scan port")
 
@@ -173,36 +106,13 @@ def main():
     block = design.getBlock()
 
     # Chain lengths from the database
-    lengths = []
-    for index in range(CHAINS):
-        cells, reason = trace_chain(block, index)
-        if cells is None:
-            fail(f"chain {index} not traced in the database: {reason}")
-        lengths.append(sum(1 for cell in cells if not LOCKUP.match(cell.getMaster().getName())))
+    lengths = [len(cells) for cells in chain_flops(block)]
     cycles = max(lengths) + EXTRA_CYCLES
 
-    # Bond pads are covers with no function, and row fill carries no signal.
-    # Any other cell without a model may carry no signal either.
-    models = defined_modules(CELL_MODELS + [PAD_MODEL])
-    srams = set()
-    removed = set()
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        name = master.getName()
-        if master.isBlock():
-            srams.add(name)
-        elif master.isFiller():
-            removed.add(name)
-        elif name not in models:
-            if master.getType() != "COVER" and any(pin.getNet() is not None and pin.getSigType() not in ("POWER", "GROUND")
-                   for pin in inst.getITerms()):
-                fail(f"{inst.getName()} ({name}) joins a signal net and has no model")
-            removed.add(name)
-    srams = sorted(srams)
-
+    srams, removed = unmodelled_masters(block)
     netlist = args.netlist or os.path.join(args.out, "irb_chip.v")
     if not args.netlist:
-        design.evalTclString(f"write_verilog -remove_cells {{{' '.join(removed)}}} {netlist}")
+        write_netlist(design, netlist, removed)
     stubs = os.path.join(args.out, "sram_stubs.v")
     with open(stubs, "w") as target:
         target.write("".join(sram_stub(name) for name in srams))
