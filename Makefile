@@ -60,7 +60,7 @@ power-mbist:
 # ORFS runs from this directory with flow/config.mk. Each ORFS stage is
 # rebuilt only when its inputs are newer than its database.
 
-FLOW_VARIANT ?= main
+FLOW_VARIANT ?= closecr
 FLOW_CONFIG   = $(CURDIR)/flow/config.mk
 FLOW_WORK     = build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/irb_chip/$(FLOW_VARIANT)
@@ -122,11 +122,11 @@ final: route
 # Chip GDS: seal ring and fill on the merged layout
 # ---------------------------------------------------------------------------
 # The kit's seal ring is placed as a cell in irb_chip, in the outer 70 um
-# of the die that the pad ring leaves free. flow/chip_fill.py then tiles
-# Activ, GatPoly and Metal1 to Metal5 fill into irb_chip in about two
+# of the die that the pad ring leaves free. flow/chip_fill.py then places
+# Activ, GatPoly and Metal1 to Metal5 fill into irb_chip in about five
 # minutes. Activ and GatPoly fill keep out of every placed cell. Metal fill
 # keeps out of the pads, out of the macros on the layers that they draw,
-# and at least 0.45 um off any other metal.
+# and at least 0.42 um off any other metal.
 # The kit's filler script is not used, since its Activ and GatPoly step
 # runs for hours on a die of this size.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -251,7 +251,7 @@ OWN_STAGE  ?= 6_final
 OWN_ODB    ?= $(FLOW_RESULTS)/$(OWN_STAGE).odb
 OWN_OUT     = build/own_checks/$(OWN_STAGE)
 OWN_ROAD    = openroad -python -exit -no_init -threads 1
-OWN_CHECKS  = scan_shift reset_x latency tm2_spacing floorplan
+OWN_CHECKS  = scan_shift scan_capture reset_x latency tm2_spacing floorplan mbist_gate
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -291,3 +291,10 @@ own-tm2_spacing: $(OWN_ODB)
 # stands, so that no flow file is rebuilt here
 own-floorplan: $(OWN_ODB)
 	$(OWN_ROAD) scripts/check_floorplan.py --odb $< --vars $(FLOW_VARS) --plan $(FLOW_PLAN)/floorplan.json
+
+# ===========================================================================
+# Gate-level test runs and hand-off views
+# ===========================================================================
+include tb/capture.mk
+include tb/mbist_gate.mk
+include flow/handoff.mk

@@ -74,21 +74,34 @@ export POST_PDN_TCL       = $(IRB_FLOORPLAN_DIR)/keepout.tcl
 export REMOVE_ABC_BUFFERS = 1
 export DONT_BUFFER_PORTS  = 1
 export MACRO_PLACE_HALO   = 10 10
-export MIN_ROUTING_LAYER  = Metal2
-export MAX_ROUTING_LAYER  = Metal5
+# Placement and its repairs estimate routes on Metal2 to Metal5. Global and
+# detailed routing add TopMetal1 and TopMetal2 between the straps, since with
+# Metal5 as the top the association array's nets took long detours and the
+# full route after repair left 2 gcells over capacity.
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export IRB_TOP_SIGNAL_LAYER = TopMetal2
 
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.60
+# The standard cells fill about a third of the room between the macros and
+# the keep-out. At 0.60 the association array packed into the core's centre
+# and left the east band empty, and its routes detoured around the crowd.
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(IRB_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(IRB_FLOW)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL  = $(IRB_FLOW)/repair_detailed.tcl
 
-export SETUP_SLACK_MARGIN     = 0.05
+# Setup is repaired with 0.2 ns in hand at placement and after the tree, so
+# that the repair on the global routes stays small. Slew and load keep 20%
+# below their limits for the longer detailed routes.
+export SETUP_SLACK_MARGIN     = 0.2
 export HOLD_SLACK_MARGIN      = 0.05
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export TNS_END_PERCENT        = 100
 
 # ---------------------------------------------------------------------------
@@ -104,6 +117,10 @@ export POST_CTS_TCL           = $(IRB_FLOW)/repair_clocked.tcl
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
+# The worst 30% of nets by slack are routed ahead of the rest in the
+# congestion iterations, so that the detours fall on nets that can afford them.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                               -critical_nets_percentage 30 -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(IRB_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(IRB_FLOW)/repair_global.tcl
 export SKIP_ANTENNA_REPAIR   = 1
@@ -116,6 +133,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Clock nets without their non-default rule in detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(IRB_FLOW)/route_clock_rules.tcl
 
+
+# Timing ECO on the detailed routes, ahead of the filler cells
+export PRE_FILLCELL_TCL = $(IRB_FLOW)/repair_routed.tcl
 
 # Plain fill only, since the decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -133,7 +153,12 @@ $(IRB_RESULTS)/3_3_place_gp.odb: $(IRB_FLOW)/scan_stitch.tcl $(IRB_FLOW)/connect
 $(IRB_RESULTS)/3_4_place_resized.odb: $(IRB_FLOW)/repair_placed.tcl
 $(IRB_RESULTS)/3_5_place_dp.odb: $(IRB_FLOW)/repair_detailed.tcl
 $(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/repair_clocked.tcl $(IRB_FLOW)/balance_outputs.tcl \
-                             $(IRB_CONSTRAINTS)/irb_chip_flow.sdc
+                             $(IRB_FLOW)/split_clock_fanout.tcl $(IRB_FLOW)/shift_hold.tcl \
+                             $(IRB_FLOW)/shift_hold_report.tcl $(IRB_CONSTRAINTS)/irb_chip_flow.sdc
 $(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_supplies.tcl \
-                             $(IRB_FLOW)/route_layers.tcl
+                             $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl \
+                             $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl
 $(IRB_RESULTS)/5_2_route.odb: $(IRB_FLOW)/route_clock_rules.tcl
+$(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_routed.tcl $(IRB_FLOW)/extract_routed.tcl \
+                                 $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl \
+                                 $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl

@@ -9,6 +9,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(IRB_CONSTRAINTS)/irb_chip_flow.sdc
 set_propagated_clock [all_clocks]
+
+# Clock fanout
+source $::env(IRB_FLOW)/split_clock_fanout.tcl
 estimate_parasitics -placement
 
 # Setup at both corners
@@ -27,6 +30,10 @@ unset_dont_touch $test_cells
 repair_timing_helper -hold
 set_dont_touch $test_cells
 unset_path_exceptions -hold -to $video_out
+
+# Scan shift hold between domains
+set ::irb_shift_stage cts
+source $::env(IRB_FLOW)/shift_hold.tcl
 
 # Video output hold
 source $::env(IRB_FLOW)/balance_outputs.tcl

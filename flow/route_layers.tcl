@@ -15,7 +15,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # Signal layers
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set top_layer $::env(IRB_TOP_SIGNAL_LAYER)
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+source $::env(IRB_FLOW)/keepout_layers.tcl
 
 # Capacity held back
 # Metal2 carries most pin access, so the global router leaves most of it to

@@ -16,12 +16,13 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from floorplan import PADS, KEEPOUT_FRACTION, UTILIZATION, SITE_Y, minimum_side  # noqa: E402
 
-TOLERANCE     = 0.01
-CHAINS        = 8
-CHAIN_SPREAD  = 2
-SIGNAL_LAYERS = ("Metal2", "Metal5")
-TOP_LAYER     = "TopMetal2"
-ORIENTATIONS  = ("R0", "MX")
+TOLERANCE      = 0.01
+CHAINS         = 8
+CHAIN_SPREAD   = 2
+SIGNAL_LAYERS  = ("Metal2", "TopMetal2")
+KEEPOUT_LAYERS = ("Metal2", "Metal5")
+TOP_LAYER      = "TopMetal2"
+ORIENTATIONS   = ("R0", "MX")
 
 failures = []
 
@@ -118,7 +119,9 @@ def check_area(block, target, stage):
         b = box_of(obstruction.getBBox())
         if b[0] <= keepout[0] and b[1] <= keepout[1] and b[2] >= keepout[2] and b[3] >= keepout[3]:
             closed.add(obstruction.getBBox().getTechLayer().getName())
-    signal = routing_layers(tech, *SIGNAL_LAYERS)
+    # The floorplan closes Metal1 to Metal5, and global routing the layers
+    # above; routed wires over the keep-out are checked below on every layer.
+    signal = routing_layers(tech, *KEEPOUT_LAYERS)
     missing = [name for name in signal if name not in closed]
     check(not missing, f"routing obstructions close the keep-out on {', '.join(signal)}"
           + (f" (missing {', '.join(missing)})" if missing else ""))
@@ -204,7 +207,7 @@ def check_macros(block):
 
 def check_layers(block, settings):
     low = settings.get("MIN_ROUTING_LAYER")
-    high = settings.get("MAX_ROUTING_LAYER")
+    high = settings.get("IRB_TOP_SIGNAL_LAYER")
     check((low, high) == SIGNAL_LAYERS,
           f"flow routes signals on {low}..{high} (wanted {SIGNAL_LAYERS[0]}..{SIGNAL_LAYERS[1]})")
     tech = block.getTech()

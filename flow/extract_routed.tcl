@@ -1,0 +1,10 @@
+# ---------------------------------------------------------------------------
+# extract_routed.tcl  Parasitics of the detailed routes
+# ---------------------------------------------------------------------------
+
+# Run in a session of its own, because extract_parasitics drops the
+# router's patch wires from the database that it reads.
+read_db $::env(IRB_EXTRACT_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(IRB_EXTRACT_SPEF)

@@ -1,0 +1,154 @@
+# ---------------------------------------------------------------------------
+# repair_routed.tcl  Timing ECO on the detailed routes
+# ---------------------------------------------------------------------------
+
+# Parasitics
+# The routed database is extracted in a session of its own. Estimates from
+# placement come first, so that the nets that the repair changes are
+# estimated from their Steiner trees: a session read from the routed
+# database has no global routes to build them from (RSZ-0074).
+set spef $::env(OBJECTS_DIR)/5_2_route.spef
+exec env IRB_EXTRACT_ODB=$::env(RESULTS_DIR)/5_2_route.odb IRB_EXTRACT_SPEF=$spef \
+  openroad -exit -no_init -threads $::env(NUM_CORES) $::env(IRB_FLOW)/extract_routed.tcl \
+  >@ stdout 2>@ stderr
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_spef $spef
+
+puts "Before the repair on the detailed routes"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# State before the repair
+# No global routes are kept in this session: the stored guides miss the
+# pins of resized cells (GRT-0703), so the nets that the repair changes are
+# routed globally afterwards, once their wires are gone.
+set block [ord::get_db_block]
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Scan shift hold between domains, on the extracted routes
+set ::irb_shift_stage route
+set ::irb_shift_spef $spef
+source $::env(IRB_FLOW)/shift_hold.tcl
+
+# Slew, load, setup and hold at both corners
+# The margins of the earlier stages are not passed to this one. The
+# extracted routes leave little to allow for, so setup and hold keep
+# 0.05 ns in hand, and the hold repair may spend setup slack down to zero.
+repair_design_helper
+set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(HOLD_SLACK_MARGIN) 0.05
+repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) 0
+set video_out [get_ports {vout_data[*] vout_sos vout_valid}]
+set test_cells [get_cells u_core.u_testctl.u_scan_*_buf_*]
+set_false_path -hold -to $video_out
+unset_dont_touch $test_cells
+repair_timing_helper -hold
+set_dont_touch $test_cells
+unset_path_exceptions -hold -to $video_out
+
+# Legalise only new and resized cells
+set changed_insts {}
+set locked_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [dict exists $masters_before $name] && [dict get $masters_before $name] eq $master } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked_insts $inst
+    }
+  } else {
+    lappend changed_insts $inst
+  }
+}
+detailed_placement
+foreach inst $locked_insts {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+puts "Cells added or resized: [llength $changed_insts]"
+
+# Routes of the changed nets
+# Every net on a new or resized cell loses its wires, so that the detailed
+# router connects it again to the cell's new pins, and so does every net
+# whose pins changed: removed buffers merge two nets, and swapped pins and
+# cloned gates move loads, all on cells that keep their master.
+set changed_nets [dict create]
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net isSpecial] || [dict exists $changed_nets $name] } {
+    continue
+  }
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] } {
+    dict set changed_nets $name $net
+  }
+}
+foreach net [dict values $changed_nets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets rerouted: [dict size $changed_nets]"
+
+# Global routes of the nets without wires
+# The layer settings also close the keep-out on the top signal layers of a
+# layout routed before they were closed.
+source $::env(IRB_FLOW)/route_layers.tcl
+global_route -allow_congestion -congestion_iterations 30 -critical_nets_percentage 30 -verbose
+source $::env(IRB_FLOW)/connect_supplies.tcl
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the new routes
+if { [check_antennas] } {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+source $::env(IRB_FLOW)/connect_supplies.tcl
+
+# Markers left by the router stop the stage
+set markers 0
+set drc_report [open $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
+foreach line [split [read $drc_report] "\n"] {
+  if { [string match "violation type:*" $line] } {
+    incr markers
+  }
+}
+close $drc_report
+if { $markers > 0 } {
+  error "Detailed routing after the ECO left $markers markers"
+}
