@@ -246,3 +246,25 @@ The following are not covered:
 The check can be run on another flow variant with ``FLOW_VARIANT``, and on
 another database with ``OWN_ODB``. The work folder holds the netlist, the
 SDF of each corner, the timed netlist, the stimulus and the unloads.
+
+7. Final layout
+===============
+
+``make own-checks`` on flow variant ``closecr`` (flow of commit 9470253),
+whose routed ECO gave delay cells to the shift hold misses between
+domains, ran both corners with 32 patterns a clock, six simulations at a
+time, in 2,844 s:
+
+.. code-block:: text
+
+   corner  clocks   patterns  compared  in domain  never  held  changed  wrong  X
+   slow    clk            32    158752       4504    394   457    32409      0  0
+   slow    smp_clk        32    158752        384     72  4577     1487      0  0
+   slow    tck            32    158752         73      0  4888      818      0  0
+   fast    clk            32    158752       4504    394   457    32409      0  0
+   fast    smp_clk        32    158752        384     72  4577     1487      0  0
+   fast    tck            32    158752         73      0  4888      818      0  0
+   scan_capture: PASS 96 patterns (32 clk, 32 smp_clk, 32 tck) at slow, fast, 4961 flops each, 2844 s
+
+The fast-corner miss of section 4 does not recur there. The points of
+section 6 other than the first still hold.
