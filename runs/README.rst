@@ -10,8 +10,12 @@ Each row is one run of the flow that decided something. Slack is at the slow
 corner in the ``func`` mode, with ideal clocks before the clock tree; hold is
 the worst hold slack with ideal clocks, which the clock tree and hold repair
 change. From the clock tree on, clocks are propagated, and the sign-off row
-gives the worst hold over all modes and corners. The last global route is
-the full route after repair of flow variant ``fix``. Cell area counts
+gives the worst hold over all modes and corners. The last global route of
+commit 087a95e is the full route after repair of flow variant ``fix``. The
+rows of commit 9470253 are flow variants ``close`` (placement, clock tree,
+then Metal2 to Metal5), ``closetm`` (stopped in its hold repair) and
+``closecr`` (TopMetal1 and TopMetal2, critical nets first), in that order;
+the route rows give the extracted slack before the routed ECO. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
 below each run give the detail.
@@ -35,4 +39,12 @@ Commit    Slots    Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC   
 5bb53b5   24       route         n/a       n/a        n/a       0         0      n/a          ``route_main.rst``
 087a95e   24       sign-off      -5.262    -1,042     -0.696    0         9      787,620      ``signoff_first.rst``
 087a95e   24       global route  n/a       n/a        n/a       2         n/a    n/a          ``route_main.rst``
+9470253   24       placement     -0.018    -0.018     -0.620    n/a       n/a    n/a          ``closure.rst``
+9470253   24       clock tree    +0.097    0          +0.050    n/a       n/a    n/a          ``closure.rst``
+9470253   24       global route  -1.790    -226.9     n/a       0         n/a    n/a          ``closure.rst``
+9470253   24       route         -3.880    -853.4     n/a       0         0      n/a          ``closure.rst``
+9470253   24       global route  n/a       n/a        n/a       n/a       n/a    n/a          ``closure.rst``
+9470253   24       global route  -0.750    -41.9      +0.020    0         n/a    n/a          ``closure.rst``
+9470253   24       route         -3.000    -505.9     n/a       0         0      n/a          ``closure.rst``
+9470253   24       sign-off      -2.848    -461.5     -0.009    0         7        809,723      ``closure.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================
