@@ -34,20 +34,44 @@ ci-early: ci-flow
 # Sign-off
 # ===========================================================================
 # The whole chip from a clean checkout to the sealed and filled GDS, then
-# the sign-off command, the concurrent MBIST power and the own checks. All
-# three run, and the target fails at the end if any of them failed.
-SIGNOFF_CORES = 8
+# the checks of the final database side by side: the sign-off command's
+# whole run, which writes its figures to runs/signoff.csv, the concurrent
+# MBIST power and the own checks, each with its log in build/signoff_logs.
+# All of them run to the end, and the target fails if any of them failed.
+# 'make release' is the sign-off command's release run (the release bars;
+# an open item fails it), which compares its figures with that record, so
+# it follows 'make signoff' on the same database.
+SIGNOFF_CORES = 6
+SIGNOFF_LOGS  = build/signoff_logs
+SIGNOFF_CAPTURE_JOBS = 4
 MBIST_POWER   = -D power_run=test=mbist,case=bitmap_fill_throughput -D power_mode=mbist \
                 -D power_from=mbist_start_ns -D power_to=mbist_end_ns
 
-.PHONY: signoff power-mbist
+.PHONY: signoff release signoff-checks power-mbist
 
 signoff: final
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log; \
+	echo "checks of $(FLOW_VARIANT) at $$(git rev-parse --short HEAD 2>/dev/null), started $$(date -u +%FT%TZ)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --record \
+	  > $(SIGNOFF_LOGS)/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory power-mbist > $(SIGNOFF_LOGS)/power_mbist.log 2>&1 & power=$$!; \
+	$(MAKE) --no-print-directory own-checks CAPTURE_JOBS=$(SIGNOFF_CAPTURE_JOBS) \
+	  > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & own=$$!; \
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory power-mbist || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	for job in run power own; do \
+	  eval pid=\$$$$job; \
+	  if wait $$pid; then echo "$$job: exit 0"; else echo "$$job: FAILED"; status=1; fi; \
+	done; \
+	for log in $(SIGNOFF_LOGS)/*.log; do echo "== $$log"; tail -3 $$log; done; \
+	echo "checks ended $$(date -u +%FT%TZ)"; \
 	exit $$status
+
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) --release \
+	  --out build/signoff/release
 
 # Power and static drop of the concurrent MBIST load, with its own folder
 power-mbist:
@@ -109,7 +133,7 @@ cts: place
 	$(MAKE) --no-print-directory clocked-timing
 
 # Routing and the final stage run on their own thread count
-ROUTE_CORES = 8
+ROUTE_CORES = 12
 
 route: cts
 	$(ORFS) route NUM_CORES=$(ROUTE_CORES)

@@ -157,8 +157,10 @@ $(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/repair_clocked.tcl $(IRB_FLOW)/balance_o
                              $(IRB_FLOW)/shift_hold_report.tcl $(IRB_CONSTRAINTS)/irb_chip_flow.sdc
 $(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_supplies.tcl \
                              $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl \
+                             $(IRB_FLOW)/strap_keepaway.tcl \
                              $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl
 $(IRB_RESULTS)/5_2_route.odb: $(IRB_FLOW)/route_clock_rules.tcl
 $(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_routed.tcl $(IRB_FLOW)/extract_routed.tcl \
                                  $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl \
-                                 $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl
+                                 $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl \
+                                 $(IRB_FLOW)/strap_keepaway.tcl

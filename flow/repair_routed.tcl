@@ -133,11 +133,19 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas on the new routes
-if { [check_antennas] } {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+# A round on a detailed route takes one iteration of the repair (GRT-0121),
+# and the reroute after it can leave a net of its own over the ratio, so
+# rounds repeat while any net is over, four at most. What is left then is
+# in the report and stops sign-off's antenna check.
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 4 } {
+  incr antenna_rounds
+  puts "Antenna round $antenna_rounds"
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+puts "Antenna rounds after the ECO: $antenna_rounds"
 source $::env(IRB_FLOW)/connect_supplies.tcl
 
 # Markers left by the router stop the stage

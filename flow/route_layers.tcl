@@ -18,6 +18,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 set top_layer $::env(IRB_TOP_SIGNAL_LAYER)
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 source $::env(IRB_FLOW)/keepout_layers.tcl
+source $::env(IRB_FLOW)/strap_keepaway.tcl
 
 # Capacity held back
 # Metal2 carries most pin access, so the global router leaves most of it to
