@@ -128,3 +128,74 @@ max    = 2412.0
 [[goal]]
 figure = "die_height_um"
 max    = 2412.0
+
+# ---------------------------------------------------------------------------
+# Faults planted for the own checks
+# ---------------------------------------------------------------------------
+# Each fault damages a copy of a built database or netlist in place. The
+# simulations run on one thread and are cut to one run, one corner or one
+# pattern, so that a fault takes a few minutes. Each says holds words of the
+# check's finding on the damaged input, which a missing file or a stopped
+# tool never prints.
+# The final closecr layout still fails tm2_spacing and floorplan, both open
+# items, so those two faults are planted in the global route, which passes
+# both checks.
+
+# Scan shift
+[[fault]]
+name    = "open_scan_enable"
+build   = "openroad -python -exit -no_init -threads 1 tests/faults/open_scan_enable.py --odb build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.odb"
+command = "make own-scan_shift FLOW_VARIANT=$variant"
+says    = "scan_shift_sim: FAIL shift through"
+needs   = ["build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.odb"]
+
+# Scan capture, fast corner, one clk pattern
+[[fault]]
+name    = "slow_clock_branch"
+build   = "openroad -python -exit -no_init -threads 1 tests/faults/slow_clock_branch.py --odb build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.odb"
+command = "make own-scan_capture FLOW_VARIANT=$variant CAPTURE_PATTERNS=1 CAPTURE_CORNERS=fast CAPTURE_JOBS=1 CAPTURE_ARGS='--pulse clk'"
+says    = "bits wrong"
+needs   = ["build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.odb",
+           "build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.spef"]
+
+# Reset
+[[fault]]
+name    = "reset_tied_off"
+build   = "openroad -python -exit -no_init -threads 1 tests/faults/reset_tied_off.py --odb build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.odb"
+command = "make own-reset_x FLOW_VARIANT=$variant"
+says    = "outputs unknown"
+needs   = ["build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.odb"]
+
+# Latency
+[[fault]]
+name    = "skipped_stage"
+build   = "openroad -python -exit -no_init -threads 1 tests/faults/skipped_stage.py --odb build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.odb"
+command = "make own-latency FLOW_VARIANT=$variant"
+says    = "reads not written after 5 clk cycles"
+needs   = ["build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.odb"]
+
+# TopMetal2 spacing
+[[fault]]
+name    = "strap_neighbour"
+build   = "openroad -python -exit -no_init -threads 1 tests/faults/strap_neighbour.py --odb build/flow/results/ihp-sg13g2/irb_chip/$variant/5_1_grt.odb"
+command = "make own-tm2_spacing FLOW_VARIANT=$variant OWN_STAGE=5_1_grt"
+says    = "check_tm2_spacing: FAIL 1 marker"
+needs   = ["build/flow/results/ihp-sg13g2/irb_chip/$variant/5_1_grt.odb"]
+
+# Floorplan
+[[fault]]
+name    = "cell_in_keepout"
+build   = "openroad -python -exit -no_init -threads 1 tests/faults/cell_in_keepout.py --odb build/flow/results/ihp-sg13g2/irb_chip/$variant/5_1_grt.odb"
+command = "make own-floorplan FLOW_VARIANT=$variant OWN_STAGE=5_1_grt"
+says    = "FAIL no instance in the keep-out"
+needs   = ["build/flow/results/ihp-sg13g2/irb_chip/$variant/5_1_grt.odb"]
+
+# MBIST on the timed netlist, the u_hist.u_mem3 fault run alone
+[[fault]]
+name    = "stuck_fail_flag"
+build   = "python3 tests/faults/stuck_fail_flag.py --netlist build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.v"
+command = "make own-mbist_gate FLOW_VARIANT=$variant MBIST_GATE_JOBS=1 MBIST_GATE_ARGS='--only fault_512x32'"
+says    = "PASS 1 and FAIL 0x000, expected PASS 0"
+needs   = ["build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.odb",
+           "build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.v",
+           "build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.spef"]

@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# reset_tied_off.py  Control register with its reset tied inactive
+# ---------------------------------------------------------------------------
+# Run as: openroad -python -exit -no_init tests/faults/reset_tied_off.py --odb DB
+
+import argparse
+import sys
+
+import odb
+
+# Streaming flag of the output side; Yosys names it after fifo_rd_en
+REGISTER = "u_core.u_vout.fifo_rd_en_reg"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True, help="database, written back in place")
+    args = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+
+    flop = block.findInst(REGISTER)
+    if flop is None or flop.findITerm("RESET_B") is None:
+        sys.exit(f"no register {REGISTER} with a RESET_B pin")
+    ties = [inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_tiehi"]
+    if not ties:
+        sys.exit("no sg13g2_tiehi in the database")
+    high = ties[0].findITerm("L_HI").getNet()
+
+    pin = flop.findITerm("RESET_B")
+    print(f"RESET_B of {REGISTER} moved from {pin.getNet().getName()} to {high.getName()}")
+    pin.disconnect()
+    pin.connect(high)
+
+    odb.write_db(db, args.odb)
+
+
+if __name__ == "__main__":
+    main()

@@ -126,6 +126,7 @@ flow variant is `main` (`FLOW_VARIANT`).
 | `tb/` | chip testbench and behavioural SRAM models |
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated bench cases |
+| `tests/faults/` | faults that the sign-off command plants in copies of the build, one for each own check |
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS configuration, synthesis, floorplan, power grid, hooks and chip fill |
 | `scripts/` | the project's own checks |
