@@ -135,7 +135,8 @@ export PRE_DETAIL_ROUTE_TCL = $(IRB_FLOW)/route_clock_rules.tcl
 
 
 # Timing ECO on the detailed routes, ahead of the filler cells
-export PRE_FILLCELL_TCL = $(IRB_FLOW)/repair_routed.tcl
+export PRE_FILLCELL_TCL = $(IRB_FLOW)/repair_rounds.tcl
+export IRB_ECO_ROUNDS   = 2
 
 # Plain fill only, since the decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -160,7 +161,8 @@ $(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_su
                              $(IRB_FLOW)/strap_keepaway.tcl \
                              $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl
 $(IRB_RESULTS)/5_2_route.odb: $(IRB_FLOW)/route_clock_rules.tcl
-$(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_routed.tcl $(IRB_FLOW)/extract_routed.tcl \
+$(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_rounds.tcl $(IRB_FLOW)/repair_routed.tcl \
+                                 $(IRB_FLOW)/extract_routed.tcl \
                                  $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl \
                                  $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl \
                                  $(IRB_FLOW)/strap_keepaway.tcl

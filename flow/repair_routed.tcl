@@ -7,15 +7,15 @@
 # placement come first, so that the nets that the repair changes are
 # estimated from their Steiner trees: a session read from the routed
 # database has no global routes to build them from (RSZ-0074).
-set spef $::env(OBJECTS_DIR)/5_2_route.spef
-exec env IRB_EXTRACT_ODB=$::env(RESULTS_DIR)/5_2_route.odb IRB_EXTRACT_SPEF=$spef \
+set spef $::env(OBJECTS_DIR)/eco_round_$::irb_eco_round.spef
+exec env IRB_EXTRACT_ODB=$::irb_eco_odb IRB_EXTRACT_SPEF=$spef \
   openroad -exit -no_init -threads $::env(NUM_CORES) $::env(IRB_FLOW)/extract_routed.tcl \
   >@ stdout 2>@ stderr
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_spef $spef
 
-puts "Before the repair on the detailed routes"
+puts "Before ECO round $::irb_eco_round on the detailed routes"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -53,9 +53,14 @@ source $::env(IRB_FLOW)/shift_hold.tcl
 # The margins of the earlier stages are not passed to this one. The
 # extracted routes leave little to allow for, so setup and hold keep
 # 0.05 ns in hand, and the hold repair may spend setup slack down to zero.
+# Buffers are never removed here. Changed nets are judged on placement
+# estimates, and a removed buffer hands its load to a small gate whose new
+# route may detour: on the closecr layout one nor4_1 then drove 729 um of
+# wire to a pin 264 um away, 2.8 ns of setup.
 repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(HOLD_SLACK_MARGIN) 0.05
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
 set ::env(SETUP_SLACK_MARGIN) 0
 set video_out [get_ports {vout_data[*] vout_sos vout_valid}]
@@ -148,15 +153,63 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 puts "Antenna rounds after the ECO: $antenna_rounds"
 source $::env(IRB_FLOW)/connect_supplies.tcl
 
-# Markers left by the router stop the stage
-set markers 0
-set drc_report [open $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
-foreach line [split [read $drc_report] "\n"] {
-  if { [string match "violation type:*" $line] } {
-    incr markers
+# Markers left by the router
+# A few markers can outlast every pass of the router in one crowded spot.
+# The signal nets named in them lose their wires and are routed again, from
+# the global route on, twice at most. Markers left after that stop the
+# stage.
+proc router_markers { report } {
+  set markers {}
+  set drc_report [open $report]
+  set marker {}
+  foreach line [split [read $drc_report] "\n"] {
+    if { [string match "violation type:*" $line] } {
+      if { $marker ne {} } {
+        lappend markers $marker
+      }
+      set marker [list $line]
+    } elseif { [string match "*srcs:*" $line] } {
+      lappend marker $line
+    }
   }
+  if { $marker ne {} } {
+    lappend markers $marker
+  }
+  close $drc_report
+  return $markers
 }
-close $drc_report
-if { $markers > 0 } {
-  error "Detailed routing after the ECO left $markers markers"
+
+set drc_file $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+set cleanup_rounds 0
+set markers [router_markers $drc_file]
+while { [llength $markers] > 0 && $cleanup_rounds < 2 } {
+  incr cleanup_rounds
+  set marker_nets [dict create]
+  foreach marker $markers {
+    foreach word [split [lindex $marker 1] " \t"] {
+      if { [string match "net:*" $word] } {
+        set net [$block findNet [string range $word 4 end]]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          dict set marker_nets [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "Marker round $cleanup_rounds: [llength $markers] markers, [dict size $marker_nets] nets routed again"
+  if { [dict size $marker_nets] == 0 } {
+    break
+  }
+  foreach net [dict values $marker_nets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -allow_congestion -congestion_iterations 30 -verbose
+  detailed_route {*}$route_args
+  source $::env(IRB_FLOW)/connect_supplies.tcl
+  set markers [router_markers $drc_file]
+}
+if { [llength $markers] > 0 } {
+  error "Detailed routing after the ECO left [llength $markers] markers"
 }
