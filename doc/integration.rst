@@ -207,8 +207,8 @@ external multiplexer.
 8. Power
 ========
 
-Both heavy workloads were run on the final netlist of flow variant
-``closecr`` with extracted parasitics at the typical corner, the video in
+Both heavy workloads were run on the final netlist of release 1.0 with
+extracted parasitics at the typical corner, the video in
 the func mode in the whole sign-off run and the March in the mbist mode in
 its own run (``make power-mbist``). Their power and static drop are given
 below. The drop is fed from the three ``VDD`` and three ``VSS`` core pads
@@ -218,8 +218,8 @@ times the heavier workload's power, so 1.6% at its own power.
 =============================================  ========  ========  ========
 Workload                                       Power     VDD drop  VSS drop
 =============================================  ========  ========  ========
-Dense-interference video                       49.2 mW   0.23%     0.23%
-Concurrent MBIST, first 140 us of the March    29.1 mW   0.229%    0.230%
+Dense-interference video                       49.08 mW  0.230%    0.231%
+Concurrent MBIST, first 140 us of the March    29.01 mW  0.226%    0.230%
 =============================================  ========  ========  ========
 
 9. Test
@@ -282,26 +282,20 @@ and the memory fill follows. The SPI port keeps working during MBIST, and
 10. Open items
 ==============
 
-The chip is not signed off. The items below are open on the whole
-sign-off run of flow variant ``closecr`` (flow of commit 9470253), and
-each has a row in the project's pending list.
+The chip is not signed off. The items below are open on the sign-off run
+of release 1.0, whose layout ``make signoff`` built from a clean checkout
+of commit 5ac3e7c (flow variant ``closecr``), and each has a row in the
+project's pending list.
 
 ================================  ==========================================
 Item                              State
 ================================  ==========================================
-Setup, slow corner                -2.848 ns in func, mbist and jtag at
-                                  323 endpoints in the association array,
-                                  from detoured clock and data nets
-Output hold, fast corner          -0.009 ns in shift and capture at
-                                  vout_data[11]
-Slew and capacitance              18 and 19 pins over at the slow corner,
-                                  SRAM BIST address slew 0.480 ns at the
-                                  fast corner (at most 0.38)
-Clock slew, typical corner        377 ps at 22 clock pins (at most 150)
-Antenna                           one net at a ratio of 241 (at most 200)
-TopMetal2 spacing (TM2.bR)        7 signal wires beside the TopMetal2
-                                  straps closer than 5 um
-Utilization                       54.11% against 53.0 +- 1%
+Setup, slow corner                -1.325 ns in func, mbist and jtag at
+                                  262 endpoints in the association array
+Slew and capacitance              13 and 13 pins over at the slow corner,
+                                  SRAM address slew 0.519 ns at the
+                                  typical corner (at most 0.476)
+Clock slew, typical corner        358.6 ps at 20 clock pins (at most 150)
 ================================  ==========================================
 
 The timing views of section 2 describe this layout and carry its misses.

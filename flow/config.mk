@@ -135,6 +135,10 @@ export PRE_DETAIL_ROUTE_TCL = $(IRB_FLOW)/route_clock_rules.tcl
 
 
 # Timing ECO on the detailed routes, ahead of the filler cells
+# Two rounds. The second round's resizer does not see the extracted routes
+# (EST-0026, and -1.39 ns became +0.014 ns on ten changes), so it stops
+# early, but on the routed database of release 1.0 the two rounds still
+# gave -0.900 ns at sign-off against the release's -1.325 ns.
 export PRE_FILLCELL_TCL = $(IRB_FLOW)/repair_rounds.tcl
 export IRB_ECO_ROUNDS   = 2
 

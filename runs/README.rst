@@ -15,7 +15,13 @@ commit 087a95e is the full route after repair of flow variant ``fix``. The
 rows of commit 9470253 are flow variants ``close`` (placement, clock tree,
 then Metal2 to Metal5), ``closetm`` (stopped in its hold repair) and
 ``closecr`` (TopMetal1 and TopMetal2, critical nets first), in that order;
-the route rows give the extracted slack before the routed ECO. Cell area counts
+the route rows give the extracted slack before the routed ECO. The rows of
+commit 5ac3e7c are ``make signoff`` from a clean checkout, the layout of
+release 1.0. The ECO rows of commit 92887f5 are variants ``ecoskip`` and
+``ecoskip2``, the ECO without buffer removal run once and twice on the
+routed database of ``closecr``, and ``eco2r``, two rounds in one session on
+the routed database of release 1.0, each timed by the sign-off command's
+slack check. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
 below each run give the detail.
@@ -47,4 +53,11 @@ Commit    Slots    Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC   
 9470253   24       global route  -0.750    -41.9      +0.020    0         n/a    n/a          ``closure.rst``
 9470253   24       route         -3.000    -505.9     n/a       0         0      n/a          ``closure.rst``
 9470253   24       sign-off      -2.848    -461.5     -0.009    0         7        809,723      ``closure.rst``
+5ac3e7c   24       clock tree    +0.100    0          n/a       n/a       n/a    n/a          ``release_1_0.rst``
+5ac3e7c   24       global route  -0.570    -6.29      n/a       0         n/a    n/a          ``release_1_0.rst``
+5ac3e7c   24       route         -1.560    -178.4     n/a       0         6      n/a          ``release_1_0.rst``
+5ac3e7c   24       sign-off      -1.325    -135.6     +0.053    0         0      805,924      ``release_1_0.rst``
+92887f5   24       ECO           -1.801    -135.9     -0.020    n/a       0      n/a          ``eco_repair.rst``
+92887f5   24       ECO           -1.131    -97.6      -0.020    n/a       0      n/a          ``eco_repair.rst``
+92887f5   24       ECO           -0.900    -58.3      +0.047    n/a       0      n/a          ``eco_repair.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

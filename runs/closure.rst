@@ -210,3 +210,8 @@ Not run: a second ECO round, a run with the clock nets routed ahead of the
 signals on the upper layers, and any change of the association array. Each
 of the three layouts was taken from one clock tree, so the placement
 density of 0.45 was not compared with another value at routing.
+
+The layout of release 1.0, built by ``make signoff`` from a clean checkout
+with the TopMetal2 keep-away and the repeated antenna rounds, follows in
+``runs/release_1_0.rst``, and the routed ECO without buffer removal in
+``runs/eco_repair.rst``.

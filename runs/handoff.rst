@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. handoff.rst  Hand-off views of flow variant main
+.. handoff.rst  Hand-off views of the final layouts
 .. ===========================================================================
 
-===================================
-Hand-off views of flow variant main
-===================================
+==============
+Hand-off views
+==============
 
 ``make handoff`` (``flow/handoff.mk``) built the views of the final
 database of flow variant ``main`` (``6_final.odb`` of 2026-12-25 19:56 UTC,
@@ -144,3 +144,36 @@ OpenSTA, not by a consumer's place-and-route or simulator. No CDL netlist
 was written. The listed commit is that of a dirty tree, in which other
 flow work was under way, and the database predates it. Timing is not
 closed, so every timing view describes the current layout only.
+
+5. Release layout
+=================
+
+``make handoff FLOW_VARIANT=closecr`` was run again from the clean checkout
+of the release commit 27b3f41, on the final database that ``make signoff``
+built from the clean checkout of commit 5ac3e7c (``6_final.odb`` of
+2026-12-26 11:27 UTC, 101,646,665 bytes), beside the sign-off runs and at a
+lower priority. The listing gives the commit as clean. The sizes differ
+from section 1 as follows.
+
+================================  ============
+File                              Bytes
+================================  ============
+``irb_chip.gds``                  131,970,870
+``irb_chip.v``                    6,063,402
+``irb_chip_pg.v``                 7,551,754
+``irb_chip_slow_1p08V_125C.lib``  37,836
+``irb_chip_*.spef``               57,997,638
+``irb_chip_capture.sdc``          667,687
+================================  ============
+
+The read-back in OpenSTA passed:
+
+.. code-block:: text
+
+   pinout_table: PASS 72 pads (north 19 east 21 south 11 west 21)
+   handoff_check: func at slow_1p08V_125C, setup -0.823 ns, hold 0.115 ns
+   handoff_check: PASS 3 models, netlist, SPEF and 5 modes
+
+As in section 1, this slack comes from the kit's Liberty and the flow's
+nominal extraction, and it is not the sign-off figure (-1.325 ns on the
+same layout).

@@ -137,9 +137,9 @@ max    = 2412.0
 # pattern, so that a fault takes a few minutes. Each says holds words of the
 # check's finding on the damaged input, which a missing file or a stopped
 # tool never prints.
-# The final closecr layout still fails tm2_spacing and floorplan, both open
-# items, so those two faults are planted in the global route, which passes
-# both checks.
+# The tm2_spacing and floorplan faults are planted in the global route,
+# which passed both checks on every layout, while the final database of the
+# first closure layout failed them.
 
 # Scan shift
 [[fault]]

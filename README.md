@@ -19,58 +19,79 @@ placement's congestion estimate on the same layout.
 
 ## Status
 
-The design is not signed off. The chip has been placed, clocked, routed,
-repaired on its extracted routes, sealed and filled (flow variant
-`closecr`, flow of commit 9470253), and one whole run of
-`signoff run signoff/irb_chip.toml --record` on that layout gave
-SIGNOFF FAIL: antenna and DRC failed, which were not yet on the pending list, and slack, clocks and electrical are open. Function, logic, crossings, equivalence, gate-level runs,
-placement, routing, the power grid, SRAM macros and the constraint checks
-pass, and so do LVS, the static drop and every DRC rule but one: TM2.bR finds 7 signal wires on TopMetal2 within 5 um of the straps. The fill now meets every density rule. Setup misses by 2.85 ns at the slow corner in func,
-mbist and jtag (323 endpoints), against 5.26 ns on the first layout: the
-routed clock and data nets over the association array still detour, and
-the routed ECO sizes against them without removing them
-(`runs/closure.rst`). Slew, capacitance, clock slew at the typical
-corner, one antenna net and an output hold of 9 ps in shift are open with
-it. Of the project's own checks on the same database, scan shift, scan
-capture at both corners, the reset check, latency and the MBIST runs pass,
-while TM2.bR finds 7 signal wires on TopMetal2 too close to the straps and
-utilization is 54.11% against 53 +- 1%. Each open item has a row in
-`signoff/pending`. The release has not
-been made, and `make signoff` has not been run end to end from a clean
-checkout: the figures come from the stages run one by one on that commit's
-flow, as `runs/closure.rst` lists.
+Release 1.0 is commit 27b3f41, and the chip is not signed off. `make
+signoff` was run from a clean checkout of commit 5ac3e7c with an empty
+`build/`: it built the chip from the RTL to the sealed and filled GDS in
+3 h 34 min (flow variant `closecr`) and then ran the sign-off command, the
+MBIST power run and the own checks. The release run
+`signoff run signoff/irb_chip.toml --release` then ran on the same build
+from a clean checkout of 27b3f41, which adds the planted faults of the own
+checks, the record and the pending list of that layout and no flow change.
+It gave SIGNOFF FAIL: 28 checks passed, and slack, clocks and electrical
+failed, the three open items, which a release run fails by rule. The
+sign-off run inside `make signoff` also failed antenna and DRC, only
+because that commit's pending list still held rows for them under which
+nothing failed; 27b3f41 removed the rows. Both runs are recorded in
+`runs/release_1_0.rst`.
+
+Closed on that layout: the function checks (bench, coverage, mutants,
+gate-level runs), equivalence and the RTL match, structure, crossings,
+placement, SRAM macros, the power grid, routing, antennas, DRC and LVS, the
+constraint checks, hold in every mode at every corner, power and static
+drop of both heavy workloads, and all seven own checks (scan shift, scan
+capture at both corners, the four-state reset check, latency, TM2.bR,
+floorplan and utilization, the MBIST runs with slow-corner delays).
+
+Open, each with a row in `signoff/pending`: setup misses by 1.325 ns at
+the slow corner in func, mbist and jtag (262 endpoints, TNS -135.6 ns);
+13 pins are over the slew limit and 13 over the capacitance limit at the
+slow corner, and one SRAM address input has 0.519 ns of slew at the
+typical corner; clock slew is 358.6 ps at the typical corner at 20 clock
+pins. The worst paths stay inside one slot of the association array,
+whose cells were spread over some 600 um where measured, so small buffers drive 0.2 pF
+nets that lie within the slew limit and that only the setup repair could
+size (`runs/eco_repair.rst`).
+
+Since the release, the routed ECO no longer removes buffers and runs in
+two rounds (commit 92887f5). On the routed database of release 1.0 it gave
+-0.900 ns of setup at sign-off against the release's -1.325 ns, and on the
+earlier closure layout -1.131 ns against -2.848 ns (`runs/eco_repair.rst`).
+The changed flow has not been run from a clean checkout, so the figures
+below are those of the release.
 
 The RTL is frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
 sign-off goals in `signoff/irb_chip.toml`.
 
 The targets of the specification against the measured results are given
-below. "Sign-off run" is the whole run on variant `closecr` with the flow
-of commit 9470253.
+below. "Sign-off run" is the sign-off command's whole run in `make signoff`
+from the clean checkout of commit 5ac3e7c, and "own checks" and "MBIST
+power" are the other two parts of that target.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C) | no negative slack at 8.51 ns | -2.848 ns in func, mbist and jtag (323 endpoints, TNS -461.5 ns); shift and capture pass | sign-off run |
-| Hold, all corners | no negative slack | every mode and corner passes except an output budget: -0.009 ns at the fast corner in shift and capture (scan_quiet_reg to vout_data[11]) | sign-off run |
+| Setup, slow corner (1.08 V, 125 C) | no negative slack at 8.51 ns | -1.325 ns in func, mbist and jtag (262 endpoints, TNS -135.6 ns); shift and capture pass | sign-off run |
+| Hold, all corners | no negative slack | every mode and corner passes (worst +0.053 ns) | sign-off run |
 | Setup and hold uncertainty | 0.26 / 0.6 ns setup, 50 ps hold | in every mode's SDC; sdc, constrained and exceptions pass | sign-off run |
-| Slew, capacitance, fanout | the kit's limits | 18 pins over slew and 19 over capacitance at the slow corner; SRAM BIST address slew 0.480 ns at the fast corner (at most 0.38); fanout passes | sign-off run |
-| Clock slew | 150 ps | 377 ps at the typical corner at 22 of 4,974 clock pins | sign-off run |
-| Detailed route | no violation | 0 router markers after the routed ECO; routing passes; one antenna net at 241 against 200 | sign-off run, `runs/closure.rst` |
+| Slew, capacitance, fanout | the kit's limits | 13 pins over slew (worst 3.176 ns) and 13 over capacitance (worst 354.3 fF) at the slow corner; SRAM address slew 0.519 ns at the typical corner (at most 0.476); the fast corner and fanout pass | sign-off run |
+| Clock slew | 150 ps | 358.6 ps at the typical corner at 20 of 4,974 clock pins | sign-off run |
+| Detailed route | no violation | 0 router markers after the routed ECO; routing and antenna pass | sign-off run |
 | Throughput | at most 2.0 core cycles a sample | 1.9999 | sign-off run |
-| Latency, FIFO read to FIFO write | at most 10 core cycles | 5 on the final netlist | `make own-checks` on variant `closecr` |
-| Bench, coverage, mutants | pass; 90% lines and branches | bench and gate-level runs pass; coverage passes; mutants pass (survivors are listed in the run's notes, such as `u_core.u_mbist.pass` without reset) | sign-off run |
-| Utilization | 53% in a square die | 54.11% on the final layout: over by 0.11 points, after the shift-hold delay cells and the ECO's buffers | `make own-checks` on variant `closecr` |
+| Latency, FIFO read to FIFO write | at most 10 core cycles | 5 on the final netlist (105 reads) | own checks |
+| Bench, coverage, mutants | pass; 90% lines and branches | bench 17 of 17 and the gate-level runs pass; coverage 100% of lines and 99.2% of branches; mutants 26 of 30 and 15 of 20 caught (the survivors, such as `u_core.u_mbist.pass` without reset, are listed in `runs/release_1_0.rst`) | sign-off run |
+| Utilization | 53% in a square die | 53.97% on the final layout (cells 805,924 um2) | own checks |
 | Cells | about 31,000 | 37,410 logic cells at `N_SLOTS` 24 (`runs/slots.rst`) | `make synth` |
-| Scan shift | 8 chains within 2 flip-flops, lockup latches | 7 of 620 and 1 of 621 flip-flops; shift simulation passes through all chains (877 cycles) on the final netlist | `make own-checks` on variant `closecr` |
-| Scan capture | one-domain capture on the final netlist at both corners | 96 patterns (32 per clock) at the slow and the fast corner, 4,961 flip-flops compared each, no wrong bit and no X | `make own-checks` on variant `closecr` |
-| MBIST | pass run and one planted fault per macro type, read through the TAP | 6 of 6 runs pass with slow-corner delays at 8.51 ns; each planted fault reports its macro's FAIL bit | `make own-checks` on variant `closecr` |
-| Static IR drop | 2% per rail at 1.25 times the heavier workload's power | 0.23% VDD and 0.23% VSS (2.76 mV) at the video's 49.2 mW, so 0.29% at 1.25 times that; 0.229% VDD and 0.230% VSS at the MBIST load's 29.1 mW | sign-off run and `make power-mbist` |
-| Power | both heavy workloads recorded | dense-interference video 49.2 mW (the heavier, and the sign-off workload); concurrent MBIST 29.1 mW | sign-off run and `make power-mbist` |
-| DRC and LVS | no marker, no waiver | DRC: 7 TM2.bR markers, signal wires on TopMetal2 beside the straps; density and every other rule of the main and extra decks pass (4,529 s). LVS passes | sign-off run |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 7 markers in 3,904 shapes: signal wires on TopMetal2 beside the straps | `make own-checks` on variant `closecr` |
+| Scan shift | 8 chains within 2 flip-flops, lockup latches | 7 chains of 620 and 1 of 621 flip-flops; the shift simulation passes through all chains (877 cycles) on the final netlist | own checks |
+| Scan capture | one-domain capture on the final netlist at both corners | 96 patterns (32 per clock) at the slow and the fast corner, 4,961 flip-flops compared each, no wrong bit and no X | own checks |
+| MBIST | pass run and one planted fault per macro type, read through the TAP | 6 of 6 runs pass with slow-corner delays at 8.51 ns: the pass run reads PASS 1, and each planted fault reads its macro's FAIL bit (index 7, 10, 11, 12, 13) | own checks |
+| Static IR drop | 2% per rail at 1.25 times the heavier workload's power | 0.230% VDD and 0.231% VSS (2.77 mV) at the video's 49.08 mW, so 0.29% at 1.25 times that; 0.226% VDD and 0.230% VSS at the MBIST load's 29.01 mW | sign-off run and MBIST power |
+| Power | both heavy workloads recorded | dense-interference video 49.08 mW (the heavier, and the sign-off workload); concurrent MBIST 29.01 mW | sign-off run and MBIST power |
+| DRC and LVS | no marker, no waiver | DRC passes with no marker (591 rules of the main deck and density, 2,754 s in the release run; a release runs no extra rules); LVS passes | sign-off run |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no marker in 3,919 TopMetal2 shapes | own checks |
 
 The run records under `runs/` give the detail of each figure:
-`runs/closure.rst` for the layout and its timing, `runs/signoff_first.rst`
+`runs/release_1_0.rst` for the release, `runs/eco_repair.rst` for the routed ECO,
+`runs/closure.rst` for the closure layouts and their timing, `runs/signoff_first.rst`
 for the first layout, `runs/fill_density.rst`, `runs/scan_capture.rst`,
 `runs/mbist_gate.rst` and `runs/handoff.rst`.
 
@@ -106,7 +127,8 @@ database.
 | `make cts` | clock tree with timing repair, clocked timing at both corners |
 | `make route` | global route with repair and a full route again, detailed route, then the timing ECO on the extracted routes |
 | `make final` | final stage, then seal ring and fill on the GDS (`make chip-gds`) |
-| `make signoff` | everything above, the sign-off command, the MBIST power run and the own checks |
+| `make signoff` | everything above, then side by side the sign-off command's whole run (which writes `runs/signoff.csv`), the MBIST power run and the own checks, with logs in `build/signoff_logs/` |
+| `make release` | the sign-off command's release run on the same database, after `make signoff` |
 | `make power-mbist` | power and static drop of the concurrent MBIST load |
 | `make own-checks` | scan shift and scan capture simulations, four-state reset check, latency, TM2.bR spacing, floorplan and utilization, and the MBIST runs with slow-corner delays, on the final database |
 | `make handoff` | hand-off views of the final database under `build/handoff/`, with a listing |
@@ -116,7 +138,7 @@ database.
 | `make route-images`, `make doc-image` | pictures of the routed chip and its congestion, and their small copies |
 
 Build results go to `build/`, which may be a link to a cache folder. The
-flow variant is `main` (`FLOW_VARIANT`).
+flow variant is `closecr` (`FLOW_VARIANT`).
 
 ## Contents
 
