@@ -123,7 +123,10 @@ ran the main and extra decks, 863 rules and density, with no marker
 open slack, clocks and electrical. Antenna and DRC failed only on their
 rows of that commit's pending list, under which nothing failed any more
 ("nothing fails under the pending row ... remove the row"); commit 27b3f41
-removed them. Its figures equal the release run's.
+removed them. Its figures equal the release run's. ``make signoff`` ended
+at 13:17 UTC, 5 h 15 min after it started, with exit status 2 from that
+verdict; the MBIST power run and the own checks (``own-checks: PASS 7
+checks on 6_final``) passed.
 
 4. Own checks and power
 =======================
