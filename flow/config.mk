@@ -82,6 +82,13 @@ export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export IRB_TOP_SIGNAL_LAYER = TopMetal2
 
+# Sign-off times the slow corner with the extracted capacitance 12% over
+# the nominal rules and the fast corner 12% under. Estimates and the
+# extracted routes of the ECO are scaled alike (flow/layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(IRB_FLOW)/layer_rc.tcl
+export IRB_RC_SLOW_SCALE     = 1.12
+export IRB_RC_FAST_SCALE     = 0.88
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
@@ -112,6 +119,13 @@ export TNS_END_PERCENT        = 100
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Register clock pins over 0.15 ns at the slow corner, which reads about
+# 1.25 times the typical corner's slew, get a buffer halfway to their
+# driver, one for each group of pins within 60 um.
+export IRB_CLOCK_SLEW_NS     = 0.15
+export IRB_CLOCK_GROUP_UM    = 60
+export IRB_CLOCK_SLEW_BUFFER = sg13g2_buf_8
 export POST_CTS_TCL           = $(IRB_FLOW)/repair_clocked.tcl
 
 # ---------------------------------------------------------------------------
@@ -134,13 +148,20 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(IRB_FLOW)/route_clock_rules.tcl
 
 
-# Timing ECO on the detailed routes, ahead of the filler cells
-# Two rounds. The second round's resizer does not see the extracted routes
-# (EST-0026, and -1.39 ns became +0.014 ns on ten changes), so it stops
-# early, but on the routed database of release 1.0 the two rounds still
-# gave -0.900 ns at sign-off against the release's -1.325 ns.
-export PRE_FILLCELL_TCL = $(IRB_FLOW)/repair_rounds.tcl
-export IRB_ECO_ROUNDS   = 2
+# Timing ECO on the detailed routes
+# One round ahead of the filler cells, and the last round in the density
+# fill stage, a session of its own, because a second round in one session
+# loses the extracted parasitics after its first change. The settings that
+# the fill stage drops are passed on under saved names.
+export PRE_FILLCELL_TCL               = $(IRB_FLOW)/repair_rounds.tcl
+export IRB_ECO_ROUNDS                 = 1
+export POST_DENSITY_FILL_TCL          = $(IRB_FLOW)/repair_filled.tcl
+export IRB_DETOUR_BUFFER              = sg13g2_buf_8
+export IRB_SAVED_FILL_CELLS           = $(FILL_CELLS)
+export IRB_SAVED_SETUP_SLACK_MARGIN   = $(SETUP_SLACK_MARGIN)
+export IRB_SAVED_HOLD_SLACK_MARGIN    = $(HOLD_SLACK_MARGIN)
+export IRB_SAVED_TNS_END_PERCENT      = $(TNS_END_PERCENT)
+export IRB_SAVED_MATCH_CELL_FOOTPRINT = $(MATCH_CELL_FOOTPRINT)
 
 # Plain fill only, since the decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -156,8 +177,9 @@ $(IRB_RESULTS)/2_1_floorplan.odb: $(IRB_FLOW)/keep_test_cells.tcl $(IRB_FLOW)/sc
 $(IRB_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(IRB_RESULTS)/3_3_place_gp.odb: $(IRB_FLOW)/scan_stitch.tcl $(IRB_FLOW)/connect_supplies.tcl
 $(IRB_RESULTS)/3_4_place_resized.odb: $(IRB_FLOW)/repair_placed.tcl
-$(IRB_RESULTS)/3_5_place_dp.odb: $(IRB_FLOW)/repair_detailed.tcl
+$(IRB_RESULTS)/3_5_place_dp.odb: $(IRB_FLOW)/repair_detailed.tcl $(IRB_FLOW)/layer_rc.tcl
 $(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/repair_clocked.tcl $(IRB_FLOW)/balance_outputs.tcl \
+                             $(IRB_FLOW)/repair_clock_slew.tcl $(IRB_FLOW)/layer_rc.tcl \
                              $(IRB_FLOW)/split_clock_fanout.tcl $(IRB_FLOW)/shift_hold.tcl \
                              $(IRB_FLOW)/shift_hold_report.tcl $(IRB_CONSTRAINTS)/irb_chip_flow.sdc
 $(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_supplies.tcl \
@@ -166,7 +188,12 @@ $(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_su
                              $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl
 $(IRB_RESULTS)/5_2_route.odb: $(IRB_FLOW)/route_clock_rules.tcl
 $(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_rounds.tcl $(IRB_FLOW)/repair_routed.tcl \
+                                 $(IRB_FLOW)/repair_detours.tcl \
+                                 $(IRB_FLOW)/repair_clock_slew.tcl $(IRB_FLOW)/layer_rc.tcl \
                                  $(IRB_FLOW)/extract_routed.tcl \
                                  $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl \
                                  $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl \
                                  $(IRB_FLOW)/strap_keepaway.tcl
+$(IRB_RESULTS)/6_1_fill.odb: $(IRB_FLOW)/repair_filled.tcl $(IRB_FLOW)/repair_routed.tcl \
+                             $(IRB_FLOW)/repair_detours.tcl $(IRB_FLOW)/shift_hold.tcl \
+                             $(IRB_FLOW)/repair_clock_slew.tcl $(IRB_FLOW)/extract_routed.tcl

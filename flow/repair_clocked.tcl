@@ -14,6 +14,17 @@ set_propagated_clock [all_clocks]
 source $::env(IRB_FLOW)/split_clock_fanout.tcl
 estimate_parasitics -placement
 
+# Clock slew at the far ends of long leaf nets
+# Each round halves the wire ahead of the pins still over the limit.
+for { set round 1 } { $round <= 3 } { incr round } {
+  set ::irb_clock_slew_stage cts$round
+  source $::env(IRB_FLOW)/repair_clock_slew.tcl
+  estimate_parasitics -placement
+  if { $buffered == 0 } {
+    break
+  }
+}
+
 # Setup at both corners
 repair_timing_helper -setup
 

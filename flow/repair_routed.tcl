@@ -13,7 +13,9 @@ exec env IRB_EXTRACT_ODB=$::irb_eco_odb IRB_EXTRACT_SPEF=$spef \
   >@ stdout 2>@ stderr
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-read_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $spef]_$corner.spef
+}
 
 puts "Before ECO round $::irb_eco_round on the detailed routes"
 report_worst_slack -max
@@ -44,6 +46,10 @@ foreach net [$block getNets] {
   }
 }
 
+# Clock slew on the extracted routes
+set ::irb_clock_slew_stage eco$::irb_eco_round
+source $::env(IRB_FLOW)/repair_clock_slew.tcl
+
 # Scan shift hold between domains, on the extracted routes
 set ::irb_shift_stage route
 set ::irb_shift_spef $spef
@@ -58,6 +64,7 @@ source $::env(IRB_FLOW)/shift_hold.tcl
 # route may detour: on the closecr layout one nor4_1 then drove 729 um of
 # wire to a pin 264 um away, 2.8 ns of setup.
 repair_design_helper
+source $::env(IRB_FLOW)/repair_detours.tcl
 set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(HOLD_SLACK_MARGIN) 0.05
 set ::env(SKIP_BUFFER_REMOVAL) 1
@@ -134,24 +141,28 @@ source $::env(IRB_FLOW)/route_layers.tcl
 global_route -allow_congestion -congestion_iterations 30 -critical_nets_percentage 30 -verbose
 source $::env(IRB_FLOW)/connect_supplies.tcl
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_round_${::irb_eco_round}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas on the new routes
-# A round on a detailed route takes one iteration of the repair (GRT-0121),
+# Only the last round, the one in the density fill stage, repairs them,
+# since an earlier round's routes are partly routed again after it. A
+# round on a detailed route takes one iteration of the repair (GRT-0121),
 # and the reroute after it can leave a net of its own over the ratio, so
 # rounds repeat while any net is over, four at most. What is left then is
 # in the report and stops sign-off's antenna check.
-set antenna_rounds 0
-while { [check_antennas] && $antenna_rounds < 4 } {
-  incr antenna_rounds
-  puts "Antenna round $antenna_rounds"
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-  detailed_route {*}$route_args
+if { $::irb_eco_round > $::env(IRB_ECO_ROUNDS) } {
+  set antenna_rounds 0
+  while { [check_antennas] && $antenna_rounds < 4 } {
+    incr antenna_rounds
+    puts "Antenna round $antenna_rounds"
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  puts "Antenna rounds after the ECO: $antenna_rounds"
+  source $::env(IRB_FLOW)/connect_supplies.tcl
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-puts "Antenna rounds after the ECO: $antenna_rounds"
-source $::env(IRB_FLOW)/connect_supplies.tcl
 
 # Markers left by the router
 # A few markers can outlast every pass of the router in one crowded spot.
@@ -179,7 +190,7 @@ proc router_markers { report } {
   return $markers
 }
 
-set drc_file $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+set drc_file $::env(REPORTS_DIR)/eco_round_${::irb_eco_round}_drc.rpt
 set cleanup_rounds 0
 set markers [router_markers $drc_file]
 while { [llength $markers] > 0 && $cleanup_rounds < 2 } {

@@ -5,7 +5,7 @@
 source $::env(IRB_FLOW)/flow_vars.tcl
 set corner $::env(IRB_CORNER)
 set libraries [string toupper $corner]_LIB_FILES
-read_flow_vars $::env(IRB_VARS) [list $libraries PLATFORM_DIR IRB_CONSTRAINTS]
+read_flow_vars $::env(IRB_VARS) [list $libraries PLATFORM_DIR IRB_CONSTRAINTS IRB_RC_[string toupper $corner]_SCALE]
 set mode $::env(IRB_MODE)
 set report $::env(IRB_REPORT)
 
@@ -16,7 +16,7 @@ foreach lib $::env($libraries) {
 }
 read_sdc $::env(IRB_CONSTRAINTS)/irb_chip_$mode.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(IRB_FLOW)/layer_rc.tcl
 estimate_parasitics -placement
 
 set setup [sta::worst_slack -max]

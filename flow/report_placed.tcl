@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 
 source $::env(IRB_FLOW)/flow_vars.tcl
-read_flow_vars $::env(IRB_VARS) {SLOW_LIB_FILES PLATFORM_DIR IRB_CONSTRAINTS}
+read_flow_vars $::env(IRB_VARS) {SLOW_LIB_FILES PLATFORM_DIR IRB_CONSTRAINTS IRB_RC_SLOW_SCALE}
+set ::env(IRB_CORNER) slow
 set mode $::env(IRB_MODE)
 set report $::env(IRB_REPORT)
 
@@ -12,7 +13,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_sdc $::env(IRB_CONSTRAINTS)/irb_chip_$mode.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(IRB_FLOW)/layer_rc.tcl
 estimate_parasitics -placement
 
 # Clocks are ideal until the tree is built.

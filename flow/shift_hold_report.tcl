@@ -12,10 +12,11 @@ read_sdc $::env(IRB_CONSTRAINTS)/irb_chip_shift.sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# Extracted ones where a SPEF is given, else the placement estimate
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Extracted ones of this corner where a SPEF is given, else the placement
+# estimate
+source $::env(IRB_FLOW)/layer_rc.tcl
 if { [info exists ::env(IRB_SHIFT_SPEF)] && $::env(IRB_SHIFT_SPEF) ne "" } {
-  read_spef $::env(IRB_SHIFT_SPEF)
+  read_spef [file rootname $::env(IRB_SHIFT_SPEF)]_$corner.spef
 } else {
   estimate_parasitics -placement
 }
