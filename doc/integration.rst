@@ -102,8 +102,12 @@ The kit's RC rules for OpenRCX hold a single nominal corner. The three SPEF
 files therefore carry the same resistances and capacitances, and differ in
 their header date only. The corners differ in their Liberty alone, and no
 minimum or maximum RC corner is available. Coupling capacitance below
-0.1 fF is grounded. The extraction reproduces the flow's own SPEF of the
-final stage.
+0.1 fF is grounded. Sign-off times the slow corner with every extracted
+capacitance scaled by 1.12 and the fast corner by 0.88, and the flow's
+repairs use the same scale since commit 0d1d76c. The hand-off SPEF files
+are not scaled, and neither are the timing models made with them, so a
+user who times with them should set the capacitance unit of the slow file
+to 1.12 pF and of the fast file to 0.88 pF to match sign-off.
 
 2.4 Constraints
 ---------------

@@ -21,7 +21,11 @@ release 1.0. The ECO rows of commit 92887f5 are variants ``ecoskip`` and
 ``ecoskip2``, the ECO without buffer removal run once and twice on the
 routed database of ``closecr``, and ``eco2r``, two rounds in one session on
 the routed database of release 1.0, each timed by the sign-off command's
-slack check. Cell area counts
+slack check. The rows of commit 0d1d76c are variant ``eco3``, one ECO round
+with the scaled corner capacitance on the routed database of release 1.0,
+timed by a scratch script that matches sign-off, and the stages of
+``cornerrc``, the first build with that flow, whose slow-corner figures
+carry the capacitance 12% up. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
 below each run give the detail.
@@ -60,4 +64,9 @@ Commit    Slots    Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC   
 92887f5   24       ECO           -1.801    -135.9     -0.020    n/a       0      n/a          ``eco_repair.rst``
 92887f5   24       ECO           -1.131    -97.6      -0.020    n/a       0      n/a          ``eco_repair.rst``
 92887f5   24       ECO           -0.900    -58.3      +0.047    n/a       0      n/a          ``eco_repair.rst``
+0d1d76c   24       ECO           -1.310    -122.8     n/a       n/a       n/a    n/a          ``corner_rc.rst``
+0d1d76c   24       placement     -0.037    -0.037     -0.597    n/a       n/a    n/a          ``corner_rc.rst``
+0d1d76c   24       clock tree    +0.205    0          +0.050    n/a       n/a    n/a          ``corner_rc.rst``
+0d1d76c   24       global route  -0.980    -42.26     n/a       0         n/a    n/a          ``corner_rc.rst``
+0d1d76c   24       route         n/a       n/a        n/a       0         21     n/a          ``corner_rc.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

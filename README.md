@@ -47,17 +47,41 @@ the slow corner in func, mbist and jtag (262 endpoints, TNS -135.6 ns);
 13 pins are over the slew limit and 13 over the capacitance limit at the
 slow corner, and one SRAM address input has 0.519 ns of slew at the
 typical corner; clock slew is 358.6 ps at the typical corner at 20 clock
-pins. The worst paths stay inside one slot of the association array,
-whose cells were spread over some 600 um where measured, so small buffers drive 0.2 pF
-nets that lie within the slew limit and that only the setup repair could
-size (`runs/eco_repair.rst`).
+pins. The release's clock slew misses lie on long leaf nets of gated
+clocks whose registers spread over the association array.
 
-Since the release, the routed ECO no longer removes buffers and runs in
-two rounds (commit 92887f5). On the routed database of release 1.0 it gave
--0.900 ns of setup at sign-off against the release's -1.325 ns, and on the
-earlier closure layout -1.131 ns against -2.848 ns (`runs/eco_repair.rst`).
-The changed flow has not been run from a clean checkout, so the figures
-below are those of the release.
+Since the release, the gap between the flow's timing and sign-off's was
+traced to two causes, and the flow was changed for both
+(`runs/corner_rc.rst`). Sign-off times the slow corner with the extracted
+capacitance 12% up and the fast corner with it 12% down, while the flow had
+estimated and extracted nominal capacitance at both corners. The flow now
+scales its estimates and the ECO's extracted routes the same way. Second,
+the resizer sizes a net on its Steiner tree, so a routed net that detours
+around the association array stays over its slew limit through every
+repair. The worst path of the release runs through such a net (`_10464_`,
+pins 310 um apart, 0.184 pF routed), and the ECO now gives each net left
+over a slew or load limit a buffer halfway along. Register clock pins over
+the clock slew limit get a buffer halfway to their driver after the clock
+tree and in each ECO round, and the ECO's last round runs in the density
+fill stage, a session of its own, since a second round in the same session
+loses the extracted parasitics after its first change.
+
+None of these changes has been through a whole sign-off run yet. On the
+routed database of release 1.0, one ECO round with the scaled capacitance
+alone gave -1.31 ns (a scratch timing script that matches sign-off on the
+release to 0.005 ns) against the release's -1.325 ns, because the worst net
+could not be buffered. A last round in a session of its own on that
+round's database read the same -1.31 ns before its repair, so it times the
+extracted routes, but it had not finished its antenna rounds when these
+figures were taken. A new build with all the changes (flow variant
+`cornerrc`) was placed (-0.037 ns with ideal clocks and the scaled
+capacitance), clocked (+0.205 ns at the slow corner, 85 clock buffers added
+for slew) and globally routed with no overflow (-0.98 ns on the global
+routes). Its detailed route ran all 64 iterations in 3 h 9 min, beside
+other runs, and left 21 markers east of the track record memory on Metal5
+and TopMetal1, then found 144 antenna violations. The run had not reached
+the ECO when these figures were taken. The figures below are those
+of the release.
 
 The RTL is frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
@@ -90,7 +114,8 @@ power" are the other two parts of that target.
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no marker in 3,919 TopMetal2 shapes | own checks |
 
 The run records under `runs/` give the detail of each figure:
-`runs/release_1_0.rst` for the release, `runs/eco_repair.rst` for the routed ECO,
+`runs/release_1_0.rst` for the release, `runs/corner_rc.rst` for the corner
+capacitance, detour and clock slew changes since, `runs/eco_repair.rst` for the routed ECO,
 `runs/closure.rst` for the closure layouts and their timing, `runs/signoff_first.rst`
 for the first layout, `runs/fill_density.rst`, `runs/scan_capture.rst`,
 `runs/mbist_gate.rst` and `runs/handoff.rst`.
@@ -125,8 +150,8 @@ database.
 | `make floorplan` | floorplan script, pad ring, macros, keep-out, power grid |
 | `make place` | placement with scan stitching and repair at both corners, placed timing, picture |
 | `make cts` | clock tree with timing repair, clocked timing at both corners |
-| `make route` | global route with repair and a full route again, detailed route, then the timing ECO on the extracted routes |
-| `make final` | final stage, then seal ring and fill on the GDS (`make chip-gds`) |
+| `make route` | global route with repair and a full route again, detailed route, then the first timing ECO round on the extracted routes |
+| `make final` | final stage with the last ECO round in a session of its own, then seal ring and fill on the GDS (`make chip-gds`) |
 | `make signoff` | everything above, then side by side the sign-off command's whole run (which writes `runs/signoff.csv`), the MBIST power run and the own checks, with logs in `build/signoff_logs/` |
 | `make release` | the sign-off command's release run on the same database, after `make signoff` |
 | `make power-mbist` | power and static drop of the concurrent MBIST load |
@@ -138,7 +163,8 @@ database.
 | `make route-images`, `make doc-image` | pictures of the routed chip and its congestion, and their small copies |
 
 Build results go to `build/`, which may be a link to a cache folder. The
-flow variant is `closecr` (`FLOW_VARIANT`).
+flow variant is `cornerrc` (`FLOW_VARIANT`). Release 1.0 was built as
+variant `closecr` by the flow of commit 5ac3e7c.
 
 ## Contents
 
