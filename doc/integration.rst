@@ -98,16 +98,15 @@ cell area is the summed area of the cells, not the die.
 2.3 Parasitics
 --------------
 
-The kit's RC rules for OpenRCX hold a single nominal corner. The three SPEF
-files therefore carry the same resistances and capacitances, and differ in
-their header date only. The corners differ in their Liberty alone, and no
-minimum or maximum RC corner is available. Coupling capacitance below
-0.1 fF is grounded. Sign-off times the slow corner with every extracted
-capacitance scaled by 1.12 and the fast corner by 0.88, and the flow's
-repairs use the same scale since commit 0d1d76c. The hand-off SPEF files
-are not scaled, and neither are the timing models made with them, so a
-user who times with them should set the capacitance unit of the slow file
-to 1.12 pF and of the fast file to 0.88 pF to match sign-off.
+The kit's RC rules for OpenRCX hold a single nominal corner, and no
+minimum or maximum RC corner is available. Sign-off times the slow corner
+with every extracted capacitance scaled by 1.12 and the fast corner by
+0.88, and the flow's repairs use the same scales. The hand-off SPEF files
+carry them in their capacitance unit (``*C_UNIT 1.12 PF`` in the slow file,
+``1 PF`` in the typical, ``0.88 PF`` in the fast), which every SPEF reader
+multiplies into each capacitance; the resistances are the same in all
+three. Each corner's timing model is made with its own SPEF, so it carries
+the same scale. Coupling capacitance below 0.1 fF is grounded.
 
 2.4 Constraints
 ---------------

@@ -14,6 +14,14 @@ HANDOFF_RULES   = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   = func shift capture mbist jtag
 
+# Corner capacitance scales of the flow and sign-off, read from the flow's
+# settings; the typical corner stays nominal.
+HANDOFF_C_SLOW := $(shell sed -n 's/^export IRB_RC_SLOW_SCALE *= *//p' flow/config.mk)
+HANDOFF_C_FAST := $(shell sed -n 's/^export IRB_RC_FAST_SCALE *= *//p' flow/config.mk)
+ifeq ($(and $(HANDOFF_C_SLOW),$(HANDOFF_C_FAST)),)
+$(error IRB_RC_SLOW_SCALE or IRB_RC_FAST_SCALE not found in flow/config.mk)
+endif
+
 # Each session takes 4 threads, so the sessions run one after another
 HANDOFF_ROAD   = openroad -exit -no_init -threads 4
 HANDOFF_PYROAD = openroad -python -exit -no_init -threads 4
@@ -69,9 +77,12 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/irb_chip_%.sdc: \
 # Corner views: SPEF, and the timing model with its forwarded clock arc
 # ---------------------------------------------------------------------------
 $(HANDOFF_DIR)/irb_chip_%.spef $(HANDOFF_WORK)/irb_chip_%.lib $(HANDOFF_WORK)/liberty_%.txt: \
-    $(HANDOFF_ODB) $(HANDOFF_DIR)/irb_chip_func.sdc $(HANDOFF_RULES) flow/handoff_views.tcl
+    $(HANDOFF_ODB) $(HANDOFF_DIR)/irb_chip_func.sdc $(HANDOFF_RULES) flow/handoff_views.tcl \
+    flow/spef_scale.tcl flow/config.mk
 	@mkdir -p $(HANDOFF_WORK)
+	case $* in slow_*) scale=$(HANDOFF_C_SLOW);; fast_*) scale=$(HANDOFF_C_FAST);; *) scale=1;; esac; \
 	$(HANDOFF_ENV) IRB_HANDOFF_STEP=corner IRB_HANDOFF_CORNER=$* IRB_HANDOFF_RULES=$(HANDOFF_RULES) \
+	  IRB_HANDOFF_C_SCALE=$$scale \
 	  $(HANDOFF_ROAD) flow/handoff_views.tcl > $(HANDOFF_WORK)/corner_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/corner_$*.log; \
 	       rm -f $(HANDOFF_DIR)/irb_chip_$*.spef $(HANDOFF_WORK)/irb_chip_$*.lib $(HANDOFF_WORK)/liberty_$*.txt; \

@@ -68,11 +68,16 @@ if { $step == "corner" } {
   close $listing
 
   # Extraction
-  # The kit's rules hold one nominal corner, so every corner's SPEF carries
-  # the same resistances and capacitances.
+  # The kit's rules hold one nominal corner. As in sign-off, the slow and
+  # fast corners scale every capacitance (IRB_HANDOFF_C_SCALE), which the
+  # SPEF carries in its capacitance unit; resistances stay nominal.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(IRB_HANDOFF_RULES)
-  write_spef $out/irb_chip_$corner.spef
+  write_spef $work/irb_chip_${corner}_nominal.spef
+  source [file join [file dirname [info script]] spef_scale.tcl]
+  write_scaled_spef $work/irb_chip_${corner}_nominal.spef $out/irb_chip_$corner.spef \
+    $::env(IRB_HANDOFF_C_SCALE)
+  file delete $work/irb_chip_${corner}_nominal.spef
   read_spef $out/irb_chip_$corner.spef
 
   # Model constraints
