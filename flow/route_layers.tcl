@@ -29,3 +29,17 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
+
+# TopMetal1 tracks lie 2.28 um apart, while a wire needs its width and
+# spacing of 1.64 um each (3.28 um): a gcell of 7.2 um holds three tracks
+# but two wires. Counting three, the global router put more crossings over
+# the SRAMs, where TopMetal1 is the only vertical layer, than fit, and the
+# detailed router ran nets up and down across the macro grid on Metal5
+# instead (shorts to its stripes over the record memory, which held it for
+# over 60 passes). The router rounds each gcell's capacity down, so 0.33
+# leaves two tracks a gcell, the wires that fit. At 0.35 it left one: the
+# long nets moved onto the thinner layers, with 7% more wire and -2.24 ns
+# against -0.98 ns after the full global route. An adjustment by region
+# over the SRAMs alone read over 14 million TopMetal1 resources, a wrapped
+# count, and is not used. TopMetal2's tracks lie at its width and spacing.
+set_global_routing_layer_adjustment TopMetal1 0.33

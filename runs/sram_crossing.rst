@@ -1,0 +1,83 @@
+.. ===========================================================================
+.. sram_crossing.rst  TopMetal1 capacity over the SRAMs
+.. ===========================================================================
+
+=====================================
+TopMetal1 capacity over the SRAMs
+=====================================
+
+1. Cause
+========
+
+The detailed route of flow variant ``cornerrc`` (commit 0d1d76c) ran all 64
+iterations in 3 h 9 min and left 21 markers. The detailed routes of release
+1.0 and of every ECO round before it had spent their stubborn-tile passes
+at the same spot. The markers of ``cornerrc``'s last report
+(``5_route_drc.rpt``) are all shorts, and lie over
+``u_core.u_trk.u_rec_mem.u_ram`` itself (the 64 x 64 SRAM, 784.48 x
+64.36 um, at x 396.8 to 1181.3 um, y 614.5 to 678.8 um), not beside it as
+``corner_rc.rst`` has it:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:u_core.u_assoc.gen_slot\[22\].u_slot.pri\[6\] net:VDD
+     bbox = (818.7800, 625.9600) - (818.9800, 627.9600) on Layer Metal5
+   violation type: Short
+     srcs: net:u_core.u_assoc.gen_slot\[22\].u_slot.pri\[6\] net:VSS
+     bbox = (818.7800, 633.4600) - (818.9800, 635.4600) on Layer Metal5
+
+Each is a signal wire running up or down on Metal5, whose direction is
+horizontal, across a 2 um stripe of the SRAMs' macro grid (Metal5, 15 um
+pitch, VDD and VSS alternating every 7.5 um). Over an SRAM the macro's
+obstructions close Metal1 to Metal3 and most of Metal4, so TopMetal1 is the
+only vertical layer that crosses it. A reading of release 1.0's routed
+database found 90 nets crossing the record memory from south to north, on
+5,164 um of TopMetal1 and 270 um of wrong-way Metal5.
+
+TopMetal1 has a track pitch of 2.28 um in the technology LEF, while a wire
+needs its width and its spacing of 1.64 um each, 3.28 um. The global
+router's gcell of 7.2 um therefore holds three TopMetal1 tracks but two
+wires, and the global router counted three. In ``cornerrc``'s route guides,
+five gcells across the middle of the record memory carry three TopMetal1
+crossings, at x 640.8, 993.6, 1022.4, 1101.6 and 1152 um; the first two
+bound the marker area. Where a third crossing had no room, the detailed
+router took Metal5 across the stripes.
+
+2. Attempts
+===========
+
+Each attempt changed ``flow/route_layers.tcl`` and ran ``cornerrc`` again
+from global route, twelve threads, on the clock tree database of
+``corner_rc.rst``. Figures are after the repairs and the full global route
+of every net, slow corner, func, with the scaled capacitance.
+
+=========================================  ==========  ===========  ========  =========
+Global route                               Wire um     TopMetal1    WNS ns    TNS ns
+=========================================  ==========  ===========  ========  =========
+No adjustment (``corner_rc.rst``)          5,948,157   180,544      -0.98     -42.26
+0.35 on TopMetal1                          6,406,696   75,985       -2.24     -317.94
+0.35 over each SRAM (region)               stopped     14,188,444   n/a       n/a
+0.33 on TopMetal1                          6,165,316   113,502      -1.12     -65.86
+=========================================  ==========  ===========  ========  =========
+
+The TopMetal1 column is the global router's derated resource count.
+
+- 0.35 on the whole layer cut TopMetal1 by 58%, not 35%: the router rounds
+  each gcell's capacity down, and three tracks times 0.65 leaves one. The
+  long nets moved to the thinner layers, with 7% more wire and 1.26 ns
+  lost. The run was stopped in its first detailed routing iteration.
+- The same adjustment by region, over the ten SRAMs only, made the router
+  report 14,188,444 TopMetal1 resources, a wrapped count, so the region
+  adjustment cannot be used on this layer. The run was stopped before its
+  repairs.
+- 0.33 leaves two tracks a gcell, the wires that fit (37% of the layer's
+  resources). The setup repair on the global routes ended at +0.193 ns
+  against its margin of 0.2 ns (-0.087 ns without the adjustment), and the
+  full global route after the repairs read -1.12 ns, 0.14 ns worse than
+  without the adjustment. This is the setting kept.
+
+3. Detailed route and ECO
+=========================
+
+To be filled from the run of this setting.
