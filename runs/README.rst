@@ -25,7 +25,11 @@ slack check. The rows of commit 0d1d76c are variant ``eco3``, one ECO round
 with the scaled corner capacitance on the routed database of release 1.0,
 timed by a scratch script that matches sign-off, and the stages of
 ``cornerrc``, the first build with that flow, whose slow-corner figures
-carry the capacitance 12% up. Cell area counts
+carry the capacitance 12% up. The rows of commit 110de4a are ``cornerrc``
+again from the clock tree with TopMetal1 held back in global routing: the
+first by 0.35, on a tree that differed from the commit in that one value
+(stopped in detailed routing), the others by the commit's 0.33; its route
+row is the extracted slack that the ECO's first round read. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
 below each run give the detail.
@@ -69,4 +73,7 @@ Commit    Slots    Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC   
 0d1d76c   24       clock tree    +0.205    0          +0.050    n/a       n/a    n/a          ``corner_rc.rst``
 0d1d76c   24       global route  -0.980    -42.26     n/a       0         n/a    n/a          ``corner_rc.rst``
 0d1d76c   24       route         n/a       n/a        n/a       0         21     n/a          ``corner_rc.rst``
+110de4a   24       global route  -2.240    -317.9     n/a       0         n/a    n/a          ``sram_crossing.rst``
+110de4a   24       global route  -1.120    -65.86     n/a       0         n/a    n/a          ``sram_crossing.rst``
+110de4a   24       route         -1.880    -338.1     n/a       0         0      n/a          ``sram_crossing.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

@@ -80,4 +80,38 @@ The TopMetal1 column is the global router's derated resource count.
 3. Detailed route and ECO
 =========================
 
-To be filled from the run of this setting.
+Flow variant ``cornerrc`` at commit 110de4a (0.33 on TopMetal1), twelve
+threads, ``make final``, on the clock tree database of ``corner_rc.rst``
+(log lines quoted from the run's own log):
+
+.. code-block:: text
+
+   detailed route     2,160 s, 37 iterations, 0 markers   (3 h 9 min and 21 left before)
+   antennas after it  90 -> 16 -> 5 -> 4 -> 2 -> 1 net over five rounds,
+                      each round's detailed route back to 0 markers
+   route stage        6,633 s in all, so the antenna rounds took 74 min
+
+The antenna rounds' own router passes stalled longest at the same kind of
+spot: TopMetal1 over the record memory (x 718 to 730 um, y 632 to 659 um)
+and over the bitmap memory (x 1,480 to 1,512 um, y 1,715 to 1,743 um), and
+Metal4 over the priority memory, where the macro's Metal4 supply pins sit
+between its obstructions. The one antenna violation left goes to the ECO's
+last round, whose antenna loop runs on every net.
+
+The ECO's first round (``flow/repair_rounds.tcl``) extracted the routed
+database in its own session and read, at the slow corner with the scaled
+capacitance and propagated clocks:
+
+.. code-block:: text
+
+   worst slack max -1.88
+   tns max -338.13
+
+Release 1.0's routed database read -1.56 ns with nominal capacitance, and
+-2.26 ns with the scaled capacitance (``corner_rc.rst``, variant ``eco3``).
+The round then put 17 groups of register clock pins behind local buffers,
+repaired 76 slew, 26 fanout and 127 capacitance violations with 103
+buffers, gave 22 nets still over a limit a buffer halfway (among them
+``u_core.u_hist.memory_dout[83]`` and the priority memory's
+``macro_dout[10]``), and repaired setup on 310 endpoints and hold on 64.
+1,028 cells were added or resized and 2,093 nets went back to the router.

@@ -70,18 +70,28 @@ None of these changes has been through a whole sign-off run yet. On the
 routed database of release 1.0, one ECO round with the scaled capacitance
 alone gave -1.31 ns (a scratch timing script that matches sign-off on the
 release to 0.005 ns) against the release's -1.325 ns, because the worst net
-could not be buffered. A last round in a session of its own on that
-round's database read the same -1.31 ns before its repair, so it times the
-extracted routes, but it had not finished its antenna rounds when these
-figures were taken. A new build with all the changes (flow variant
+could not be buffered. A new build with all the changes (flow variant
 `cornerrc`) was placed (-0.037 ns with ideal clocks and the scaled
 capacitance), clocked (+0.205 ns at the slow corner, 85 clock buffers added
 for slew) and globally routed with no overflow (-0.98 ns on the global
-routes). Its detailed route ran all 64 iterations in 3 h 9 min, beside
-other runs, and left 21 markers east of the track record memory on Metal5
-and TopMetal1, then found 144 antenna violations. The run had not reached
-the ECO when these figures were taken. The figures below are those
-of the release.
+routes), but its detailed route ran all 64 iterations in 3 h 9 min and
+left 21 shorts over the track record memory.
+
+The cause was TopMetal1's capacity in the global router
+(`runs/sram_crossing.rst`): its tracks lie 2.28 um apart, while a wire and
+its spacing take 3.28 um, so the router counted three wires in each 7.2 um
+gcell where two fit. Over the SRAMs TopMetal1 is the only vertical layer,
+and the detailed router ran the crossings that did not fit on Metal5
+across the macro grid's stripes. From commit 110de4a the global router
+holds TopMetal1 back by 0.33, which leaves two wires a gcell. `cornerrc`
+routed again from the clock tree with it: -1.12 ns after the full global
+route (6,165,316 um, no overflow), detailed route to 0 markers in 36 min,
+then five antenna rounds in 74 min to one net left for the ECO's last
+round. The ECO's first round read -1.88 ns (TNS -338.13 ns) on the
+extracted routes with the scaled capacitance, and its router was still
+running when these figures were taken, so no figure of this flow exists
+after an ECO, and none from sign-off. The figures below are those of the
+release.
 
 The RTL is frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
@@ -115,7 +125,8 @@ power" are the other two parts of that target.
 
 The run records under `runs/` give the detail of each figure:
 `runs/release_1_0.rst` for the release, `runs/corner_rc.rst` for the corner
-capacitance, detour and clock slew changes since, `runs/eco_repair.rst` for the routed ECO,
+capacitance, detour and clock slew changes since, `runs/sram_crossing.rst`
+for TopMetal1's capacity over the SRAMs, `runs/eco_repair.rst` for the routed ECO,
 `runs/closure.rst` for the closure layouts and their timing, `runs/signoff_first.rst`
 for the first layout, `runs/fill_density.rst`, `runs/scan_capture.rst`,
 `runs/mbist_gate.rst` and `runs/handoff.rst`.
