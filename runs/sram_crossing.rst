@@ -115,3 +115,27 @@ buffers, gave 22 nets still over a limit a buffer halfway (among them
 ``u_core.u_hist.memory_dout[83]`` and the priority memory's
 ``macro_dout[10]``), and repaired setup on 310 endpoints and hold on 64.
 1,028 cells were added or resized and 2,093 nets went back to the router.
+
+The round's detailed route of those nets then ran more than 75 minutes:
+10,523 markers after its first iteration, 207 after its fourth, and
+between 77 and 173 from the tenth on, 86 at its 45th iteration, when these
+figures were taken with the run still going. Its marker report is written
+only at the end, so where the markers lie is not known yet.
+
+4. What is left
+===============
+
+- The held-back TopMetal1 made the first detailed route converge (36 min
+  against 3 h 9 min), but not the reroutes after it: the antenna rounds
+  took 74 min and the ECO's first reroute had not converged after 75 min.
+  Over the record memory, a pin-based count on the global route of this
+  run finds 213 nets with pins both south and north of it: 111 of their pin ends
+  are on the southern history memories, and 853 cells are placed south of
+  the two track memories (below y 604 um, west of x 1,500 um), among them
+  the history memories' wrapper logic and clock buffers. The record and priority memories stand
+  as a wall between the southern history row and the logic, so every such
+  net crosses an SRAM on TopMetal1 or Metal4. The floorplan of the track
+  memories is the next thing to revisit, judged by this count and by the
+  router's convergence.
+- No figure of this flow exists after an ECO round or from sign-off; the
+  release's figures stand in the pending list.

@@ -88,10 +88,13 @@ routed again from the clock tree with it: -1.12 ns after the full global
 route (6,165,316 um, no overflow), detailed route to 0 markers in 36 min,
 then five antenna rounds in 74 min to one net left for the ECO's last
 round. The ECO's first round read -1.88 ns (TNS -338.13 ns) on the
-extracted routes with the scaled capacitance, and its router was still
-running when these figures were taken, so no figure of this flow exists
-after an ECO, and none from sign-off. The figures below are those of the
-release.
+extracted routes with the scaled capacitance, repaired 1,028 cells, and its
+reroute of 2,093 nets had not converged after 75 minutes (86 markers at
+its 45th iteration), so no figure of this flow exists after an ECO, and
+none from sign-off. The reroutes stall where nets cross the SRAMs: 213 nets
+cross the track record memory, which with the priority memory stands
+between the southern history memories and the logic. The figures below
+are those of the release.
 
 The RTL is frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
