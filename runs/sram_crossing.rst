@@ -116,18 +116,32 @@ buffers, gave 22 nets still over a limit a buffer halfway (among them
 ``macro_dout[10]``), and repaired setup on 310 endpoints and hold on 64.
 1,028 cells were added or resized and 2,093 nets went back to the router.
 
-The round's detailed route of those nets then ran more than 75 minutes:
-10,523 markers after its first iteration, 207 after its fourth, and
-between 77 and 173 from the tenth on, 86 at its 45th iteration, when these
-figures were taken with the run still going. Its marker report is written
-only at the end, so where the markers lie is not known yet.
+The round's detailed route of those nets then ran all 64 iterations in
+about 100 minutes: 10,523 markers after its first iteration, 207 after its
+fourth, between 77 and 173 from the tenth to the 45th, and 10 at the end.
+All ten are shorts of signal wires running up or down on Metal5 across the
+macro grid's stripes over the record memory, at x 963 to 1,028 um, y 626
+to 658 um, the same kind as before the change:
+
+.. code-block:: text
+
+   bbox = (963.5200, 633.4600) - (963.7200, 635.4600) on Layer Metal5
+   bbox = (993.1600, 640.9600) - (993.3600, 642.9600) on Layer Metal5
+
+This was the first time that the ECO's marker clean-up
+(``flow/repair_routed.tcl``) ran: it took the wires off the 3 signal nets
+named in the markers and routed them again from the global route. The
+router's passes on them went from 39 markers up to 64 and down to 18 and
+back over 40 iterations, with no sign of converging, when these figures
+were taken. The clean-up as written does not remove markers of this kind.
 
 4. What is left
 ===============
 
 - The held-back TopMetal1 made the first detailed route converge (36 min
   against 3 h 9 min), but not the reroutes after it: the antenna rounds
-  took 74 min and the ECO's first reroute had not converged after 75 min.
+  took 74 min, and the ECO's first reroute ended its 64 iterations with 10
+  markers, which the marker clean-up then made worse.
   Over the record memory, a pin-based count on the global route of this
   run finds 213 nets with pins both south and north of it: 111 of their pin ends
   are on the southern history memories, and 853 cells are placed south of

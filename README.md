@@ -89,9 +89,10 @@ route (6,165,316 um, no overflow), detailed route to 0 markers in 36 min,
 then five antenna rounds in 74 min to one net left for the ECO's last
 round. The ECO's first round read -1.88 ns (TNS -338.13 ns) on the
 extracted routes with the scaled capacitance, repaired 1,028 cells, and its
-reroute of 2,093 nets had not converged after 75 minutes (86 markers at
-its 45th iteration), so no figure of this flow exists after an ECO, and
-none from sign-off. The reroutes stall where nets cross the SRAMs: 213 nets
+reroute of 2,093 nets ended all 64 iterations with 10 shorts over the track
+record memory; the ECO's marker clean-up, which ran there for the first
+time, rerouted the 3 nets named in them and did not converge. No figure of
+this flow exists after an ECO, and none from sign-off. The reroutes stall where nets cross the SRAMs: 213 nets
 cross the track record memory, which with the priority memory stands
 between the southern history memories and the logic. The figures below
 are those of the release.
