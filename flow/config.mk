@@ -188,7 +188,7 @@ $(IRB_RESULTS)/1_2_yosys.v: $(IRB_FLOW)/synth.tcl
 $(IRB_RESULTS)/2_1_floorplan.odb: $(IRB_FLOW)/keep_test_cells.tcl $(IRB_FLOW)/scan_swap.tcl
 $(IRB_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(IRB_RESULTS)/3_3_place_gp.odb: $(IRB_FLOW)/scan_stitch.tcl $(IRB_FLOW)/connect_supplies.tcl
-$(IRB_RESULTS)/3_4_place_resized.odb: $(IRB_FLOW)/repair_placed.tcl
+$(IRB_RESULTS)/3_4_place_resized.odb: $(IRB_FLOW)/repair_placed.tcl $(IRB_FLOW)/rebuffer_strings.tcl
 $(IRB_RESULTS)/3_5_place_dp.odb: $(IRB_FLOW)/repair_detailed.tcl $(IRB_FLOW)/layer_rc.tcl
 $(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/repair_clocked.tcl $(IRB_FLOW)/balance_outputs.tcl \
                              $(IRB_FLOW)/balance_clock_latency.tcl \
@@ -201,6 +201,7 @@ $(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_su
                              $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl
 $(IRB_RESULTS)/5_2_route.odb: $(IRB_FLOW)/route_clock_rules.tcl
 $(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_rounds.tcl $(IRB_FLOW)/repair_routed.tcl \
+                                 $(IRB_FLOW)/rebuffer_strings.tcl $(IRB_FLOW)/eco_leftovers.tcl \
                                  $(IRB_FLOW)/repair_detours.tcl \
                                  $(IRB_FLOW)/repair_clock_slew.tcl $(IRB_FLOW)/layer_rc.tcl \
                                  $(IRB_FLOW)/extract_routed.tcl \
@@ -208,5 +209,6 @@ $(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_rounds.tcl $(IRB_FLOW)/repai
                                  $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl \
                                  $(IRB_FLOW)/strap_keepaway.tcl
 $(IRB_RESULTS)/6_1_fill.odb: $(IRB_FLOW)/repair_filled.tcl $(IRB_FLOW)/repair_routed.tcl \
+                             $(IRB_FLOW)/rebuffer_strings.tcl $(IRB_FLOW)/eco_leftovers.tcl \
                              $(IRB_FLOW)/repair_detours.tcl $(IRB_FLOW)/shift_hold.tcl \
                              $(IRB_FLOW)/repair_clock_slew.tcl $(IRB_FLOW)/extract_routed.tcl

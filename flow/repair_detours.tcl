@@ -37,6 +37,45 @@ foreach line [split [read $limits_file] "\n"] {
 }
 close $limits_file
 
+# Loads within 10% of their limit
+# A net's extracted load moves when its neighbours are routed again: one
+# net of the clean-checkout build of variant chip read 298.9 fF against its
+# 300 fF limit before the last ECO round and 310.1 fF in sign-off, on the
+# same wire. Signal nets loaded above nine tenths of their driver's limit
+# at the slow corner are buffered as well. The kit's smallest output limit
+# is 0.3 pF, so nets below nine tenths of it are passed over unread.
+proc read_load_check { check } {
+  if { ![regexp {max capacitance\s+([0-9.]+)} $check -> limit] \
+       || ![regexp {\ncapacitance\s+([0-9.]+)} $check -> load] } {
+    error "Load check not read: $check"
+  }
+  return [list $load $limit]
+}
+set_cmd_units -capacitance fF
+set detour_scene [sta::find_scene slow]
+set detour_margin 0.9
+foreach net [get_nets *] {
+  if { [$net capacitance $detour_scene max] < $detour_margin * 0.3e-12 } {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if { [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial] } {
+    continue
+  }
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if { $driver eq "" || [[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isPad] } {
+    continue
+  }
+  sta::redirect_string_begin
+  sta::report_capacitance_checks $net 1 0 1 [list $detour_scene] max
+  lassign [read_load_check [sta::redirect_string_end]] load limit
+  if { $load > $detour_margin * $limit } {
+    puts "Net [get_full_name $net]: $load fF against $limit fF"
+    dict set detour_nets [get_full_name $net] $net
+  }
+}
+set_cmd_units -capacitance pF
+
 set detour_block [ord::get_db_block]
 set detour_micron [$detour_block getDbUnitsPerMicron]
 set detour_buffers 0

@@ -153,18 +153,35 @@ detailed_route {*}$route_args
 # Only the last round, the one in the density fill stage, repairs them,
 # since an earlier round's routes are partly routed again after it. A
 # round on a detailed route takes one iteration of the repair (GRT-0121),
-# and the reroute after it can leave a net of its own over the ratio, so
-# rounds repeat while any net is over, four at most. What is left then is
-# in the report and stops sign-off's antenna check.
+# and the reroute after it can leave a net of its own over the ratio. Two
+# rounds insert diodes, and two more raise the gate area on the pins still
+# over their ratio (flow/eco_leftovers.tcl), since diodes leave the
+# router's cumulative ratio where it was. What is left then is in the
+# report and stops sign-off's antenna check.
+source $::env(IRB_FLOW)/eco_leftovers.tcl
 if { $::irb_eco_round > $::env(IRB_ECO_ROUNDS) } {
   set antenna_rounds 0
+  set antenna_report $::env(REPORTS_DIR)/eco_antennas.log
   while { [check_antennas] && $antenna_rounds < 4 } {
     incr antenna_rounds
-    puts "Antenna round $antenna_rounds"
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    if { $antenna_rounds <= 2 } {
+      puts "Antenna round $antenna_rounds: diodes"
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    } else {
+      puts "Antenna round $antenna_rounds: gate area"
+      check_antennas -report_file $antenna_report
+      set raised [raise_antenna_gate_area $antenna_report \
+                    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+      puts "Cells changed for gate area: $raised"
+      if { $raised == 0 } {
+        break
+      }
+      source $::env(IRB_FLOW)/connect_supplies.tcl
+      global_route -allow_congestion -congestion_iterations 30 -verbose
+    }
     detailed_route {*}$route_args
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  check_antennas -report_file $antenna_report
   puts "Antenna rounds after the ECO: $antenna_rounds"
   source $::env(IRB_FLOW)/connect_supplies.tcl
 }
@@ -172,8 +189,10 @@ if { $::irb_eco_round > $::env(IRB_ECO_ROUNDS) } {
 # Markers left by the router
 # A few markers can outlast every pass of the router in one crowded spot.
 # The signal nets named in them lose their wires and are routed again, from
-# the global route on, twice at most. Markers left after that stop the
-# stage.
+# the global route on, twice at most; a marker against a supply shape
+# closes its layer round it for that reroute (flow/eco_leftovers.tcl).
+# Markers left after that stop the stage, with the database written for
+# the diagnosis.
 proc router_markers { report } {
   set markers {}
   set drc_report [open $report]
@@ -184,7 +203,7 @@ proc router_markers { report } {
         lappend markers $marker
       }
       set marker [list $line]
-    } elseif { [string match "*srcs:*" $line] } {
+    } elseif { [string match "*srcs:*" $line] || [string match "*bbox =*" $line] } {
       lappend marker $line
     }
   }
@@ -221,11 +240,16 @@ while { [llength $markers] > 0 && $cleanup_rounds < 2 } {
       odb::dbWire_destroy $wire
     }
   }
+  set obstructions [marker_obstructions $block $markers]
   global_route -allow_congestion -congestion_iterations 30 -verbose
   detailed_route {*}$route_args
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
   source $::env(IRB_FLOW)/connect_supplies.tcl
   set markers [router_markers $drc_file]
 }
 if { [llength $markers] > 0 } {
+  write_db $::env(OBJECTS_DIR)/eco_round_${::irb_eco_round}_markers.odb
   error "Detailed routing after the ECO left [llength $markers] markers"
 }
