@@ -10,7 +10,8 @@ Lawton-IRB design review record
 ========
 
 The architecture plan was reviewed against the customer's requirements before
-design work began, and a second reading of the plan added the cases D1 to D5.
+design work began, and a second reading of the plan added the cases D1 to D5;
+section 5 reviews the association claim path after the layout.
 Each finding below gives the failing case, its severity, the fix that the
 specification now carries, and the bench run or sign-off run that covers it.
 Bench runs are named by their plusargs (``test=review``) as in the bench's
@@ -111,3 +112,67 @@ D5     In capture, paths between domains had     One domain's clock is pulsed in
        only the hold uncertainty against         capture cycle (5.1)                         capture patterns are not built yet
        tester channel skew
 =====  ========================================  ==========================================  ====================================
+
+5. Architecture review of the claim path
+========================================
+
+Three builds with different fixes left the same endpoints short of the
+period at the slow corner: the histogram memory in the east band (flow
+variant ``fpw``, -0.424 ns in sign-off), the clock latency balance
+(``fpwl``, -0.37 ns on a scratch timing of the final database) and the
+clock tree of ``sg13g2_buf_8`` (``chip``, -0.251 ns on the claim path by
+the same scratch timing). On each, the misses are the association claim
+path: a slot's window compare, the pick of the lowest matching slot over
+24, and the 24-way select of the picked slot's ``pri`` and error into the
+registers ``claimed_pri`` and ``claimed_error``, all in stage 1; in stage 2
+the sum ``claimed_pri + 4 * claimed_error`` goes to every slot
+(run records *Association claim path at placement*, *Latency of the
+register trees against the gated trees*, *make signoff from a clean
+checkout, flow variant chip*). The
+select in stage 1 waits for the pick, so the pick and the select stand in
+one cycle.
+
+The change reviewed here moves the sum into each slot, where the
+specification's claim update (section 3.3) already keeps the error next
+to the window compare:
+
+- each slot registers its own error at the compare, without the pick; the
+  error counts only in the cycle in which the slot's claim is written,
+  since the claim is the registered pick of the compare cycle;
+- each slot forms its own ``pri + 4 * err`` and writes ``pri`` from it at a
+  claim;
+- the array selects the claimed slot's sum in stage 2 by the registered
+  pick, for the claim record, and ``claimed_pri``, ``claimed_error`` and
+  the stage-1 select go.
+
+The behaviour at the ports is meant to stay as it is. The evidence so
+far, from a trial of the change outside the frozen RTL (flow variant
+``claim``, on the flow of commit ccf0962):
+
+==================================  ========================  ========================
+Point                               Frozen RTL (1d9e9d5)      Change
+==================================  ========================  ========================
+Chip bench (``make bench``)         12 of 12 runs pass        12 of 12 runs pass
+Equivalence of the array            n/a                       property-directed proof of
+                                                              the port behaviour: passes
+                                                              at 2 and 3 slots, undecided
+                                                              after 40 min at 24; a
+                                                              planted fault fails at
+                                                              step 4
+Logic cells                         37,410                    38,372
+Placement, func slow                -0.058 ns (``fpw``)       +0.021 ns
+Clock tree, func slow               +0.016 ns (``chip``)      +0.161 ns
+First global route                  no overflow, 5,961,499    56 overflows (16
+                                    um                        horizontal at worst),
+                                                              6,461,474 um, stopped
+                                                              (GRT-0116)
+==================================  ========================  ========================
+
+The overflow sits along the pin edge of the priority memory (x 1,764 to
+2,080 um, y 1,137 to 1,260 um), in cells of capacity 5 used 21 times by the
+memory's data and BIST nets and the logic beside them. The change is not
+taken: it needs a global route without overflow (for example room kept
+free along that pin edge), a full layout, a proof of equivalence at 24
+slots or a bench that compares the two arrays claim by claim, and an
+entry in the run table. Until then the RTL stays frozen at 1d9e9d5 and
+the claim path is the one open setup item.

@@ -234,3 +234,76 @@ proc marker_obstructions { block markers } {
   }
   return $obstructions
 }
+
+# Markers that the database does not carry
+# On variant chip a marker outlasted both reroutes of its net although the
+# net's database wire had left the spot: after the second reroute the net
+# ran round the memory on TopMetal1, and no signal net had a shape on the
+# marker's layer within 0.5 um of it (runs/eco_leftovers.rst). Such a
+# marker lies only in the router's own view of the session. A marker is
+# taken as carried by the database when a shape of one of its signal nets
+# on its layer touches its box; only those stop the stage. The others are
+# listed, and the sign-off DRC of the final layout judges the spot.
+proc net_shapes_at { net layer_name xl yl xh yh } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return 0
+  }
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set hits 0
+  while { [$itr getNextPath $path] } {
+    while { [$itr getNextShape $shape] } {
+      set rect [$shape cget -shape]
+      set layers {}
+      set via [$rect getTechVia]
+      if { $via ne "NULL" } {
+        foreach box [$via getBoxes] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+      set layer [$shape cget -layer]
+      if { $layer ne "NULL" } {
+        lappend layers [$layer getName]
+      }
+      if { [lsearch -exact $layers $layer_name] >= 0
+           && [$rect xMax] >= $xl && [$rect xMin] <= $xh
+           && [$rect yMax] >= $yl && [$rect yMin] <= $yh } {
+        incr hits
+      }
+    }
+  }
+  return $hits
+}
+
+# The markers of a router report whose signal nets have a shape at them
+proc markers_in_database { block markers } {
+  set carried {}
+  foreach marker $markers {
+    if { ![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+             [lindex $marker 2] -> x1 y1 x2 y2 layer_name] } {
+      lappend carried $marker
+      continue
+    }
+    set signal 0
+    set hits 0
+    foreach word [split [lindex $marker 1] " \t"] {
+      if { [string match "net:*" $word] } {
+        set net [$block findNet [string range $word 4 end]]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          incr signal
+          incr hits [net_shapes_at $net $layer_name [ord::microns_to_dbu $x1] \
+                       [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+        }
+      }
+    }
+    if { $signal == 0 || $hits > 0 } {
+      lappend carried $marker
+    } else {
+      puts "Marker not in the database: [string trim [lindex $marker 0]] [string trim [lindex $marker 1]] [string trim [lindex $marker 2]]"
+    }
+  }
+  return $carried
+}

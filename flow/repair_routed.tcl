@@ -192,7 +192,8 @@ if { $::irb_eco_round > $::env(IRB_ECO_ROUNDS) } {
 # the global route on, twice at most; a marker against a supply shape
 # closes its layer round it for that reroute (flow/eco_leftovers.tcl).
 # Markers left after that stop the stage, with the database written for
-# the diagnosis.
+# the diagnosis, unless the database does not carry them
+# (flow/eco_leftovers.tcl).
 proc router_markers { report } {
   set markers {}
   set drc_report [open $report]
@@ -251,5 +252,9 @@ while { [llength $markers] > 0 && $cleanup_rounds < 2 } {
 }
 if { [llength $markers] > 0 } {
   write_db $::env(OBJECTS_DIR)/eco_round_${::irb_eco_round}_markers.odb
-  error "Detailed routing after the ECO left [llength $markers] markers"
+  set carried [markers_in_database $block $markers]
+  puts "Router markers left: [llength $markers], in the database: [llength $carried]"
+  if { [llength $carried] > 0 } {
+    error "Detailed routing after the ECO left [llength $carried] markers in the database"
+  }
 }
