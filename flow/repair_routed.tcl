@@ -188,12 +188,13 @@ if { $::irb_eco_round > $::env(IRB_ECO_ROUNDS) } {
 
 # Markers left by the router
 # A few markers can outlast every pass of the router in one crowded spot.
-# The signal nets named in them lose their wires and are routed again, from
-# the global route on, twice at most; a marker against a supply shape
-# closes its layer round it for that reroute (flow/eco_leftovers.tcl).
-# Markers left after that stop the stage, with the database written for
-# the diagnosis, unless the database does not carry them
-# (flow/eco_leftovers.tcl).
+# Only markers that the database carries count (flow/eco_leftovers.tcl):
+# rerouting for a marker that lies only in the router's view of the
+# session changed nothing at it and rerouted its neighbours. The signal
+# nets named in the markers that count lose their wires and are routed
+# again, from the global route on, twice at most; a marker against a
+# supply shape closes its layer round it for that reroute. Markers left
+# after that stop the stage, with the database written for the diagnosis.
 proc router_markers { report } {
   set markers {}
   set drc_report [open $report]
@@ -217,7 +218,7 @@ proc router_markers { report } {
 
 set drc_file $::env(REPORTS_DIR)/eco_round_${::irb_eco_round}_drc.rpt
 set cleanup_rounds 0
-set markers [router_markers $drc_file]
+set markers [markers_in_database $block [router_markers $drc_file]]
 while { [llength $markers] > 0 && $cleanup_rounds < 2 } {
   incr cleanup_rounds
   set marker_nets [dict create]
@@ -248,13 +249,20 @@ while { [llength $markers] > 0 && $cleanup_rounds < 2 } {
     odb::dbObstruction_destroy $obstruction
   }
   source $::env(IRB_FLOW)/connect_supplies.tcl
-  set markers [router_markers $drc_file]
+  set markers [markers_in_database $block [router_markers $drc_file]]
 }
 if { [llength $markers] > 0 } {
   write_db $::env(OBJECTS_DIR)/eco_round_${::irb_eco_round}_markers.odb
-  set carried [markers_in_database $block $markers]
-  puts "Router markers left: [llength $markers], in the database: [llength $carried]"
-  if { [llength $carried] > 0 } {
-    error "Detailed routing after the ECO left [llength $carried] markers in the database"
-  }
+  error "Detailed routing after the ECO left [llength $markers] markers in the database"
+}
+
+# Antennas after the marker rounds
+# A marker round's detailed route also reroutes nets beside the markers:
+# on the build of commit 32b39fa one such net came back with a TopMetal1
+# wire at a delay cell's input, ratio 852 against 200, after the antenna
+# rounds had ended at none. The report is written again on the last
+# routes, so that it and sign-off's antenna check read the same state.
+if { $::irb_eco_round > $::env(IRB_ECO_ROUNDS) && $cleanup_rounds > 0 } {
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  puts "Antenna nets after the marker rounds: $antenna_nets"
 }
