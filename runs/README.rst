@@ -44,7 +44,12 @@ next rows of commit 07ae37d are ``make signoff`` from a clean checkout
 ``cb8``); its ECO row is the scratch timing of the final database, and its
 sign-off row is ``make signoff-checks`` on that build. The row
 of commit ccf0962 is the final stage built again on that build with the
-removal of rebuffer strings, which stopped on one router marker. Cell area counts
+removal of rebuffer strings, which stopped on one router marker. The rows
+of commit 32b39fa are the second ``make signoff`` from a clean checkout
+(82b6d06 built through the detailed route, whose placement, clock tree,
+global and detailed routes repeat those of 07ae37d, then 32b39fa's ECO):
+its ECO row is the extracted slack that the last ECO round read, and its
+sign-off row is ``make signoff-checks`` on that build. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
 below each run give the detail.
@@ -109,4 +114,6 @@ Commit    Slots    Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC   
 07ae37d   24       ECO           -1.680    -7.39      n/a       n/a       0      n/a          ``signoff_chip.rst``
 07ae37d   24       sign-off      -1.676    -7.388     +0.034    0         0      776,986      ``signoff_chip.rst``
 ccf0962   24       ECO           n/a       n/a        n/a       n/a       1      n/a          ``signoff_chip.rst``
+32b39fa   24       ECO           -0.520    -12.67     n/a       n/a       0      n/a          ``signoff_chip.rst``
+32b39fa   24       sign-off      -0.121    -1.175     +0.048    0         0      777,019      ``signoff_chip.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

@@ -171,7 +171,7 @@ was read:
 
 The marker therefore lay only in the router's view within the session,
 which the reroutes could not clear. The marker rounds now end with a look
-at the database (commit of this record): a marker is taken as carried
+at the database (commit 32b39fa): a marker is taken as carried
 when a shape of one of its signal nets on its layer touches its box, and
 only such markers stop the stage; the others are listed in the log, and
 the sign-off DRC of the final layout, a separate tool on the GDS, judges
@@ -184,3 +184,21 @@ weakness, left to the sign-off DRC.
 The Metal5 obstruction did not move the marker, since the net's own route
 had already left the spot; it stays in the flow for markers that the
 database carries.
+
+5. The clean-checkout build
+===========================
+
+The clean-checkout build of section 4 of *make signoff from a clean
+checkout, flow variant chip* ran its last ECO round with the ECO of
+commit 78ac2ef, before the look at the database was added. Its antenna
+rounds found 32, 3 and 1 nets; the third round gave
+``u_core.u_hist.memory_dout[82]_reg/SCD`` (``sg13g2_sdfrbpq_1``, whose
+sibling has the same gate area, 1.39 times the limit) a ``sg13g2_buf_8``
+beside it, and no net was left. Five markers then outlasted both marker
+rounds, all Metal5 shorts to the VDD and VSS straps over the record memory
+at x = 669.5 to 670.66 um, on ``net22796``, ``net23668`` and
+``net20277``, and the stage stopped. On the database it wrote, the look
+found none of the five carried (no shape of those nets on Metal5 touches
+any of them), and a detailed route of that database in a fresh session (4
+threads, one iteration) found 0 violations. The stage was then built again
+with commit 32b39fa (section 4 of that record).

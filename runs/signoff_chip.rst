@@ -223,3 +223,150 @@ The sequence's own run, the one in the table, ran to its end after that.
 ``make signoff-checks`` ended at 11:22:10 UTC with status 2, because the
 sign-off command's run failed; the MBIST power run and the own checks
 passed. ``make handoff`` was not run on this build.
+
+4. Second clean checkout, commits 82b6d06 to 32b39fa
+====================================================
+
+Commit 82b6d06 was cloned into an empty folder, with ``build/`` a link to
+an empty cache folder, and its flow was run from 11:44:24 UTC through the
+detailed route (``make cts``, then the detailed-route stage alone) on 15
+cores, routing on 12 threads and the other stages on 6. While it routed,
+commits 78ac2ef and 32b39fa changed the ECO (run record *Antenna ratios,
+supply markers and near-limit loads*; they change no file that a stage up
+to the detailed route reads), and the checkout was brought up to them
+before ``make signoff`` went on from the routed database:
+
+- The first ECO round (``5_3_fillcell``) ran with the ECO of 78ac2ef. Its
+  last stage ran with 32b39fa, which only adds the look at the database
+  after the marker rounds; the first round ended with no marker, so it
+  never reached that code. The make rule would have built the round again
+  after the update; the rebuild was stopped after 3 minutes and the
+  round's databases were given a new date instead, so that the final
+  stage took them as they were (the round is deterministic at 12 threads:
+  the detailed routes of this build and of the first clean checkout are
+  the same file, sha1 ``71616989565b5c707549...``).
+- The final stage with the ECO of 78ac2ef stopped on five router markers
+  that the database did not carry (that record, section 5), and was built
+  again with 32b39fa.
+- The sign-off checks were started by ``make signoff`` and, a few seconds
+  in, restarted as ``make signoff-checks SIGNOFF_CORES=12
+  SIGNOFF_CAPTURE_JOBS=8`` to finish sooner; both are the same targets.
+
+Scratch runs of this session (a rebuild of the final stage on the routes
+of section 2, and small scratch sessions) ran beside it for part of the
+time, so the wall times are longer than on an idle machine.
+
+==============================  ===========
+Stage                           Wall time
+==============================  ===========
+Synthesis                       54 s
+Floorplan, pads, grid           34 s
+Global placement                6 min 11 s
+Placement repair and legalise   5 min 4 s
+Clock tree and its repair       6 min 35 s
+Global route and its repair     29 min 58 s
+Detailed route                  35 min 9 s
+Routed ECO, first round         14 min 55 s
+Final stage, second ECO round   1 h 13 min 27 s (the stopped build: 1 h 19 min)
+Report                          3 min 49 s
+Seal ring and fill              about 7 min
+==============================  ===========
+
+The synthesis (37,410 logic cells), the placement (-0.058 ns, TNS
+-0.113 ns, func at the slow corner), the clock tree (+0.016 ns) and the
+detailed route match the first clean checkout, as its global route does
+(-0.71 ns, TNS -5.40, no overflow). The flow's own figures from the
+detailed route on, at the slow corner in func:
+
+==============================  =====================  ===========================
+Point                           Setup                  Other
+==============================  =====================  ===========================
+Detailed route, extracted       -2.55 ns, TNS -137.03  0 markers
+ECO round 1, resizer's          +0.055 ns              61 detour buffers (nets
+estimate                                               over or within 10% of a
+                                                       load limit), 83 strung
+                                                       rebuffer cells removed,
+                                                       548 cells added or
+                                                       resized, 1,131 nets
+                                                       rerouted
+ECO round 2, extracted before   -0.52 ns, TNS -12.67
+ECO round 2, resizer's          +0.053 ns              1 detour buffer, 0 strung
+estimate                                               cells, 41 cells, 95 nets
+                                                       rerouted; antenna 32, 3,
+                                                       1, then 0 nets; 5 router
+                                                       markers, none carried by
+                                                       the database
+==============================  =====================  ===========================
+
+The checks ran from 16:08:34 UTC. The sign-off command's whole run
+(``--record``, 12 cores) ended:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 114 s
+           fail nets: 1 nets break an antenna rule: u_core.u_hist.memory_dout[81] on TopMetal1 at hold23671/A (ratio 852.10, at most 200.00)
+   FAIL  electrical   46 of 47 items passed, 302 s
+           fail pending/*: nothing fails under the pending row irb_chip:electrical: remove the row
+   OPEN  slack        96 of 99 items passed, 315 s
+           fail setup/func/slow_1p08V_125C: -0.12082 ns (at least 0), u_core.u_assoc.gen_slot[0].u_slot.end_low[0]_reg/Q
+           to u_core.u_assoc.claim_pri_new[1]_reg/D; 22 of 11255 endpoints miss, by 1.175 ns in all
+   PASS  drc          3 of 3 items passed, 4188 s
+   PASS  faults       7 of 7 items passed, 319 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL irb_chip (not signed off): 27 passed; failed: antenna, electrical; open: slack;
+   not applicable: frozen, rebuilt, levels, record
+
+Setup misses by the same figure in mbist and jtag (22 of 11,256 and
+11,257 endpoints); the worst five endpoints that the report lists are
+``u_core.u_assoc.claim_pri_new[1]_reg`` (-0.121 ns) and the
+``claim_error`` registers of slots 20 and 6 (-0.118 to -0.093 ns), all on
+the association claim path. Electrical failed only because its pending
+row, the capacitance pin of the first clean checkout, had nothing failing
+under it: every pin meets its slew, capacitance and fanout limit, and the
+row is removed. The antenna net was rerouted by a marker round after the
+antenna rounds (run record *Antenna ratios, supply markers and near-limit
+loads*); it is a new pending row, with the flow change of commit 571fc71,
+which has not been built.
+
+===========================  ===============================================
+Figure                       Value
+===========================  ===============================================
+Setup, slow corner           -0.121 ns in func, mbist and jtag, 22
+                             endpoints, TNS -1.175 ns; shift and capture
+                             pass
+Hold                         every mode and corner passes, worst +0.048 ns
+                             (shift and capture at the fast corner)
+Slew, capacitance, fanout    no pin over any limit
+Clock slew                   95.7 ps at the typical corner, worst of 4,974
+                             clock pins
+Antenna, routing             1 net over a ratio (above); routing passes
+DRC                          863 rules of the main and extra decks and
+                             density, no marker (4,188 s)
+LVS                          28 of 28 items pass
+Power, video workload        45.31 mW (typical corner, test=workload)
+Static drop, video           0.185% VDD (2.22 mV), 0.178% VSS (2.13 mV)
+Power, MBIST workload        25.9 mW
+Static drop, MBIST           0.189% VDD (2.27 mV), 0.181% VSS (2.17 mV)
+Mutants                      26 of 30 and 15 of 20 caught
+Coverage                     100% of lines, 99.2% of branches
+===========================  ===============================================
+
+The MBIST power run passed. The own checks ran one after another beside
+the sign-off run, with the scan capture on 8 jobs, and all seven passed,
+ending at about 17:10 UTC:
+
+.. code-block:: text
+
+   PASS  scan_shift     65 s  scan_shift_sim: PASS 877 cycles through chains of [620, 620, 620, 620, 620, 620, 620, 621] flops
+   PASS  scan_capture  2946 s  scan_capture: PASS 96 patterns (32 clk, 32 smp_clk, 32 tck) at slow, fast, 4961 flops each, 2945 s
+   PASS  reset_x        14 s  reset_x_check: PASS 5 control outputs and vout_data sampled on every clk cycle from 200 to 600 after reset (14 s)
+   PASS  latency        13 s  latency_check: PASS 105 reads written after 5 clk cycles (13 s)
+   PASS  tm2_spacing    16 s  check_tm2_spacing: PASS 3730 TopMetal2 shapes, 5 um beside lines wider than 5 um over runs above 50 um
+   PASS  floorplan      11 s  check_floorplan: PASS
+         PASS utilization 52.92% (cells 777019 um2, macros 685306 um2, core 1685.76 x 1685.88 um less keep-out 280.96 um), final target 53.0 +- 1%
+   PASS  mbist_gate    245 s  mbist_gate: PASS 6 of 6 MBIST runs on the final netlist with slow SDF at 8.51 ns (245 s)
+   own-checks: PASS 7 checks on 6_final
+
+Not run on this build: ``make handoff`` and the release run (``make
+release``), which would fail on the open items; the record in
+``runs/signoff.csv`` is this run's.
