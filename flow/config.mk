@@ -201,6 +201,7 @@ $(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_su
                              $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl
 $(IRB_RESULTS)/5_2_route.odb: $(IRB_FLOW)/route_clock_rules.tcl
 $(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_rounds.tcl $(IRB_FLOW)/repair_routed.tcl \
+                                 $(IRB_FLOW)/wire_scale.tcl $(IRB_FLOW)/weak_drivers.tcl \
                                  $(IRB_FLOW)/rebuffer_strings.tcl $(IRB_FLOW)/eco_leftovers.tcl \
                                  $(IRB_FLOW)/repair_detours.tcl \
                                  $(IRB_FLOW)/repair_clock_slew.tcl $(IRB_FLOW)/layer_rc.tcl \
@@ -209,6 +210,7 @@ $(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_rounds.tcl $(IRB_FLOW)/repai
                                  $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl \
                                  $(IRB_FLOW)/strap_keepaway.tcl
 $(IRB_RESULTS)/6_1_fill.odb: $(IRB_FLOW)/repair_filled.tcl $(IRB_FLOW)/repair_routed.tcl \
+                             $(IRB_FLOW)/wire_scale.tcl $(IRB_FLOW)/weak_drivers.tcl \
                              $(IRB_FLOW)/rebuffer_strings.tcl $(IRB_FLOW)/eco_leftovers.tcl \
                              $(IRB_FLOW)/repair_detours.tcl $(IRB_FLOW)/shift_hold.tcl \
                              $(IRB_FLOW)/repair_clock_slew.tcl $(IRB_FLOW)/extract_routed.tcl

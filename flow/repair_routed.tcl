@@ -6,16 +6,22 @@
 # The routed database is extracted in a session of its own. Estimates from
 # placement come first, so that the nets that the repair changes are
 # estimated from their Steiner trees: a session read from the routed
-# database has no global routes to build them from (RSZ-0074).
+# database has no global routes to build them from (RSZ-0074). Their
+# wire capacitance at the slow corner is scaled to what the extraction
+# shows against the estimate (flow/wire_scale.tcl).
 set spef $::env(OBJECTS_DIR)/eco_round_$::irb_eco_round.spef
 exec env IRB_EXTRACT_ODB=$::irb_eco_odb IRB_EXTRACT_SPEF=$spef \
   openroad -exit -no_init -threads $::env(NUM_CORES) $::env(IRB_FLOW)/extract_routed.tcl \
   >@ stdout 2>@ stderr
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(IRB_FLOW)/wire_scale.tcl
+set estimated_caps [estimated_wire_caps slow]
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
+scale_signal_wire_cap slow $estimated_caps
+unset estimated_caps
 
 puts "Before ECO round $::irb_eco_round on the detailed routes"
 report_worst_slack -max
@@ -72,6 +78,11 @@ set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(HOLD_SLACK_MARGIN) 0.05
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
+# Slow gates that the repair can't size, then the repair again
+source $::env(IRB_FLOW)/weak_drivers.tcl
+if { [buffer_weak_drivers $::env(SETUP_SLACK_MARGIN) 0.5 sg13g2_buf_4] > 0 } {
+  repair_timing_helper -setup
+}
 source $::env(IRB_FLOW)/rebuffer_strings.tcl
 remove_rebuffer_strings "sizeup,swap" {}
 set ::env(SETUP_SLACK_MARGIN) 0
