@@ -15,8 +15,9 @@
 # Output pins on the worst path to each endpoint short of the margin whose
 # stage takes min_delay or more, as a dict net -> {driver cell delay}. The
 # launch (a register's clock-to-output or a macro's read), buffers and
-# inverters (which the repair sizes), delay cells (placed for hold) and
-# nets that must not be touched are left out.
+# inverters (which the repair sizes), delay cells (placed for hold), pads
+# and macros, nets to a port (left to the port budgets) and nets that must
+# not be touched are left out.
 proc weak_driver_nets { margin min_delay } {
   set nets [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max $margin \
@@ -30,11 +31,14 @@ proc weak_driver_nets { margin min_delay } {
         if { $launch } {
           set launch 0
         } elseif { $arrival - $previous >= $min_delay } {
-          set cell [get_property [get_cells -of_objects $pin] ref_name]
+          set inst [get_cells -of_objects $pin]
+          set cell [get_property $inst ref_name]
+          set master [[sta::sta_to_db_inst $inst] getMaster]
           set net [get_nets -of_objects $pin]
           set db_net [sta::sta_to_db_net $net]
-          if { ![regexp {^sg13g2_(buf|inv|dlygate)} $cell] && ![$db_net isDoNotTouch] \
-                 && [$db_net getSigType] eq "SIGNAL" } {
+          if { ![regexp {^sg13g2_(buf|inv|dlygate)} $cell] && ![$master isPad] && ![$master isBlock] \
+                 && ![$db_net isDoNotTouch] && [$db_net getSigType] eq "SIGNAL" \
+                 && [llength [$db_net getBTerms]] == 0 } {
             dict set nets [get_full_name $net] \
               [list [get_full_name $pin] $cell [format %.3f [expr { $arrival - $previous }]]]
           }
