@@ -10,10 +10,10 @@ proc write_scaled_spef { nominal_spef corner_spef scale } {
   set source [open $nominal_spef]
   set parasitics [read $source]
   close $source
-  set scaled [regsub -line {^\*C_UNIT 1 PF$} $parasitics "*C_UNIT $scale PF"]
-  if { $scaled eq $parasitics } {
+  if { ![regexp -line {^\*C_UNIT 1 PF$} $parasitics] } {
     error "No capacitance unit of 1 PF in $nominal_spef"
   }
+  set scaled [regsub -line {^\*C_UNIT 1 PF$} $parasitics "*C_UNIT $scale PF"]
   set target [open $corner_spef w]
   puts -nonewline $target $scaled
   close $target
