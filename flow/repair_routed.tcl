@@ -227,9 +227,44 @@ proc router_markers { report } {
   return $markers
 }
 
-set drc_file $::env(REPORTS_DIR)/eco_round_${::irb_eco_round}_drc.rpt
+# Check of the whole die
+# The router counts violations only where it worked. On the build of
+# commit e5f7705 the last detailed route of the final stage ended at 0,
+# while a check of the whole database found a TopMetal1 short and spacing
+# misses between net20277 and u_core.claim_pri[21] over the record memory,
+# which sign-off's routing check failed. The marker rounds take their
+# markers from such a check. A marker with one net as its only source is
+# reported and left to sign-off: the same check found a Metal2 spacing
+# marker of net15760 alone, which sign-off's check, reading the routes back
+# from DEF, did not list.
+proc database_markers { block report } {
+  drt::check_drc -output_file $report -marker_name eco_check
+  set category [$block findMarkerCategory eco_check]
+  if { $category eq "NULL" } {
+    error "No marker category after the check of $report"
+  }
+  set count [$category getMarkerCount]
+  odb::dbMarkerCategory_destroy $category
+  set markers [router_markers $report]
+  if { [llength $markers] != $count } {
+    error "Check of the database: $count markers, [llength $markers] read from $report"
+  }
+  set between {}
+  foreach marker $markers {
+    set sources [regexp -all -inline {\S+:\S+} [lindex $marker 1]]
+    if { [llength $sources] >= 2 } {
+      lappend between $marker
+    } else {
+      puts "Marker of one source, left to sign-off: [join $marker { }]"
+    }
+  }
+  puts "Check of the database: $count markers, [llength $between] between two sources"
+  return $between
+}
+
+set check_file $::env(REPORTS_DIR)/eco_round_${::irb_eco_round}_check.rpt
 set cleanup_rounds 0
-set markers [markers_in_database $block [router_markers $drc_file]]
+set markers [markers_in_database $block [database_markers $block $check_file]]
 while { [llength $markers] > 0 && $cleanup_rounds < 2 } {
   incr cleanup_rounds
   set marker_nets [dict create]
@@ -260,7 +295,7 @@ while { [llength $markers] > 0 && $cleanup_rounds < 2 } {
     odb::dbObstruction_destroy $obstruction
   }
   source $::env(IRB_FLOW)/connect_supplies.tcl
-  set markers [markers_in_database $block [router_markers $drc_file]]
+  set markers [markers_in_database $block [database_markers $block $check_file]]
 }
 if { [llength $markers] > 0 } {
   write_db $::env(OBJECTS_DIR)/eco_round_${::irb_eco_round}_markers.odb
