@@ -98,8 +98,9 @@ cell area is the summed area of the cells, not the die.
 2.3 Parasitics
 --------------
 
-The kit's RC rules for OpenRCX hold a single nominal corner, and no
-minimum or maximum RC corner is available. Sign-off times the slow corner
+The SPEF files are extracted with ``IHP_rcx_patterns.rules``, the kit's
+RC rules for OpenRCX that sign-off reads. They hold a single nominal
+corner, and no minimum or maximum RC corner is available. Sign-off times the slow corner
 with every extracted capacitance scaled by 1.12 and the fast corner by
 0.88, and the flow's repairs use the same scales. The hand-off SPEF files
 carry them in their capacitance unit (``*C_UNIT 1.12 PF`` in the slow file,

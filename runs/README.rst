@@ -49,7 +49,13 @@ of commit 32b39fa are the second ``make signoff`` from a clean checkout
 (82b6d06 built through the detailed route, whose placement, clock tree,
 global and detailed routes repeat those of 07ae37d, then 32b39fa's ECO):
 its ECO row is the extracted slack that the last ECO round read, and its
-sign-off row is ``make signoff-checks`` on that build. Cell area counts
+sign-off row is ``make signoff-checks`` on that build. The rows of commits
+e5f7705 and 7299988 are the third ``make signoff`` from a clean checkout
+(237106e, brought to e5f7705 during the global route and to 7299988 before
+the ECO rounds were built again on the same detailed routes): the route
+and ECO rows are the extracted slack that the first and the last ECO
+round read on the flow's constraints, and the sign-off row is ``make
+signoff-checks`` on that build. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
 below each run give the detail.
@@ -116,4 +122,7 @@ Commit    Slots    Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC   
 ccf0962   24       ECO           n/a       n/a        n/a       n/a       1      n/a          ``signoff_chip.rst``
 32b39fa   24       ECO           -0.520    -12.67     n/a       n/a       0      n/a          ``signoff_chip.rst``
 32b39fa   24       sign-off      -0.121    -1.175     +0.048    0         0      777,019      ``signoff_chip.rst``
+e5f7705   24       route         -2.550    -137.03    n/a       0         0      n/a          ``eco_estimates.rst``
+e5f7705   24       ECO           -0.350    -2.86      n/a       n/a       0      n/a          ``eco_estimates.rst``
+7299988   24       sign-off      +0.057    0          +0.046    0         0      777,414      ``signoff_chip.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

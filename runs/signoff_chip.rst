@@ -370,3 +370,123 @@ ending at about 17:10 UTC:
 Not run on this build: ``make handoff`` and the release run (``make
 release``), which would fail on the open items; the record in
 ``runs/signoff.csv`` is this run's.
+
+5. Third clean checkout, commits 237106e to 7299988
+===================================================
+
+Commit 237106e was cloned into an empty folder, with ``build/`` a link to
+an empty cache folder, and ``make signoff SIGNOFF_CORES=12
+SIGNOFF_CAPTURE_JOBS=8`` was started at 17:41:52 UTC on 15 cores. During
+the global route the checkout was brought to commit e5f7705 (run record
+*Estimates of changed nets and slow gates in the ECO*), before any stage
+that reads its files began. The detailed routes are the same file as
+those of the first two clean checkouts (sha1 ``71616989565b5c707549...``),
+and the filled GDS was written at 19:53 UTC, 2 h 11 min after the clone.
+
+==============================  ===========
+Stage                           Wall time
+==============================  ===========
+Synthesis                       1 min 20 s
+Floorplan, pads, grid           48 s
+Global placement                5 min 6 s
+Placement repair and legalise   3 min 54 s
+Clock tree and its repair       7 min 7 s
+Global route and its repair     30 min 15 s
+Detailed route                  34 min 52 s
+Routed ECO, first round         15 min 49 s
+Final stage, second ECO round   24 min 38 s
+Report                          4 min 14 s
+Seal ring and fill              about 4 min
+==============================  ===========
+
+The ECO's figures are in that record, section 4. A scratch timing of the
+final database read +0.06 ns in func at the slow corner, and the ECO's
+antenna rounds had ended at no net, so the setup and antenna rows were
+taken off the pending list (commit f37ea7e), and the checks were started
+again on that commit at 20:05 UTC. They were stopped at 20:40 UTC, after
+24 minutes, once the routing check had failed:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 117 s
+   PASS  electrical   46 of 46 items passed, 353 s
+   PASS  slack        99 of 99 items passed, 373 s
+   PASS  clocks       46 of 46 items passed, 629 s
+   FAIL  routing      4 of 7 items passed, 1327 s
+           fail shorts: 1 shorts: net20277 to u_core.claim_pri[21] on TopMetal1 at 670.270 652.000 um
+
+Every other check that had ended passed (lock, design, size, bench,
+structure, placement, grid, equiv, crossings, coverage, parasitics,
+corners, exceptions, constrained, sdc, macros, gatesim, power, rtl, ir and
+mutants); DRC, LVS, goals, faults and the record had not. The two nets run
+side by side on TopMetal1 over the record memory, one track (2.28 um)
+apart, and a jog of net20277 overlaps the other wire. The database before
+the final stage has no marker there, and the final stage's last detailed
+route ended at 0 violations, but ``drt::check_drc`` on the final database
+found them in 96 s (10 markers, one of them a Metal2 spacing marker of
+net15760 alone, which sign-off did not list). Commit 7299988 makes the
+ECO check the whole database after its detailed routes and reroute the
+nets of each marker between two sources. The checkout was brought to it
+at 20:44 UTC, and ``make signoff`` rebuilt the ECO rounds and everything
+after them from the same detailed routes.
+
+The final stage with 7299988 repeated the ECO rounds exactly up to the
+check (598 cells and 1,252 nets in round 1, 29 cells and 56 nets in round
+2, antenna 25, 2, then 0 nets), then found the 9 markers between the two
+nets and the one marker of net15760 alone. One marker round rerouted the
+two nets; the check after it found only the marker of net15760, and the
+antenna report after the marker round gave no net. The final stage ran
+from 21:00 to 21:33 UTC, and the filled GDS was written at 21:42 UTC.
+
+The checks ran from 21:42:04 UTC on commit 7299988 (``make signoff-checks
+SIGNOFF_CORES=12 SIGNOFF_CAPTURE_JOBS=8``, started by ``make signoff``)
+and ended at 23:12:19 UTC. The sign-off command's whole run ended:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 896 s
+   PASS  slack        99 of 99 items passed, 312 s
+   PASS  lvs          28 of 28 items passed, 2103 s
+   PASS  drc          3 of 3 items passed, 4838 s
+   PASS  faults       7 of 7 items passed, 560 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS irb_chip: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+===========================  ===============================================
+Figure                       Value
+===========================  ===============================================
+Setup, slow corner           +0.057 ns in func, mbist and jtag
+                             (``gen_slot[23]`` pri[21] to centre[26]);
+                             shift and capture +6.80 ns
+Hold                         every mode and corner passes, worst +0.046 ns
+                             (func at the fast corner, a scan input)
+Slew, capacitance, fanout    no pin over any limit
+Clock slew                   94.5 ps at the typical corner, worst of 4,974
+                             clock pins
+Antenna, routing             0 nets over a ratio; 0 violations, opens and
+                             shorts
+DRC                          863 rules of the main and extra decks and
+                             density, no marker (4,838 s)
+LVS                          28 of 28 items pass
+Power, video workload        45.30 mW (typical corner, test=workload)
+Static drop, video           0.185% VDD (2.22 mV), 0.178% VSS (2.13 mV)
+Power, MBIST workload        25.89 mW
+Static drop, MBIST           0.189% VDD (2.27 mV), 0.181% VSS (2.17 mV)
+Utilization                  52.94% (cells 777,414 um2)
+Mutants                      26 of 30 and 15 of 20 caught
+Coverage                     100% of lines, 99.2% of branches
+===========================  ===============================================
+
+The MBIST power run passed, and the seven own checks passed beside the
+sign-off run (scan capture on 8 jobs, 3,043 s; the six MBIST runs with
+slow-corner delays, 524 s): ``own-checks: PASS 7 checks on 6_final``. The
+record in ``runs/signoff.csv`` is this run's.
+
+The slack of the claim path, open on every earlier build, closed with the
+ECO changes of e5f7705 alone: the same detailed routes, the estimate of
+the changed nets scaled to the extraction and two buffers after the
+claim path's slow gates. The four fixes before it (histogram memory in
+the east band, clock latency balance, ``sg13g2_buf_8`` clock tree, the
+ECO of 32b39fa) are in the records that each names. The claim-path
+microarchitecture change of the design review record, section 5, was not
+needed and is not taken.

@@ -12,7 +12,7 @@ a 117.5 MHz core clock, an SPI register port, full scan, MBIST and a JTAG TAP.
 <img src="doc/images/irb_chip_routed.png" width="360" alt="Routed irb_chip">
 
 The picture shows the routed chip of flow variant `chip` from `make
-signoff` on a clean checkout (commit 82b6d06 brought to 32b39fa, `make
+signoff` on a clean checkout (commit 237106e brought to 7299988, `make
 doc-image`): the six history SRAMs in rows along the north and south
 edges, the descriptor, bitmap and record memories against them, the
 histogram memory in the east band, the logic in the middle band and the
@@ -22,56 +22,17 @@ global route on the same layout.
 
 ## Status
 
-The chip is not signed off. The figures below come from `make signoff`
-run from a clean checkout with an empty `build/` (run record *make
-signoff from a clean checkout, flow variant chip*, section 4): commit
-82b6d06 was built through the detailed route, the checkout was brought
-to commit 32b39fa, whose changes are all in the routed ECO, and the flow
-went on from there to the sealed and filled GDS, then ran the checks
-(`make signoff-checks` with 12 cores for the sign-off command and 8 jobs
-for the scan capture). The sign-off command's whole run gave
-SIGNOFF FAIL: 27 checks passed, slack is open, antenna failed on one
-net, and electrical failed only because its pending row (the capacitance
-pin of the first clean checkout) had nothing failing under it any more;
-the row is removed.
-
-Open or failed, each with a row in `signoff/pending`:
-
-- Setup misses by 0.121 ns at the slow corner in func, mbist and jtag (22
-  of 11,255 endpoints, TNS -1.175 ns); the five worst endpoints that the
-  report lists are on the association claim path: the pick of the lowest matching slot and the
-  select of its error and pri into `claim_pri_new` and the slots'
-  `claim_error` registers. This is the best figure so far (-1.676 ns on
-  the first clean checkout, whose worst path ran through a string of 43
-  buffers that the ECO now removes; -0.424 ns on flow variant `fpw`).
-  Builds with four different fixes (the histogram memory in the east
-  band, the clock latency balance, the clock tree of `sg13g2_buf_8`, the
-  ECO of 32b39fa) have each left this path short. A change of its
-  microarchitecture is reviewed in `doc/design_review.rst`, section 5; it
-  is not taken, since its first global route overflowed.
-- Antenna: one net, `u_core.u_hist.memory_dout[81]` at `hold23671/A`, has
-  a cumulative ratio of 852.1 against 200 on TopMetal1. The ECO's antenna
-  rounds had ended with no net over a ratio; a marker round then rerouted
-  the net, for router markers that the database did not carry (run record
-  *Antenna ratios, supply markers and near-limit loads*). Commit 571fc71
-  reroutes only for markers that the database carries and writes the
-  antenna report again after the marker rounds; it has not been built
-  yet.
-
-Closed on this build, among the rest: slew, capacitance and fanout at
-every pin (the ECO now also buffers nets loaded within 10% of their
-limit),
-utilization (52.92%), hold in every mode and corner (worst +0.048 ns),
-clock slew (95.7 ps against 150), DRC (863 rules and density, no marker),
-LVS, the function checks, equivalence, crossings, power and static drop of
-both heavy workloads, the planted faults of the own checks (7 of 7
-caught), and the seven own checks (scan shift, scan capture at both
-corners, four-state reset, latency, TM2.bR spacing, floorplan and the six
-MBIST runs with slow-corner delays). Main's flow is that of commit
-571fc71, one change to the ECO's marker rounds after this build; the
-release run and `make handoff` were not run on this build, and release
-1.0 (run record *Release 1.0 from a clean checkout*) stays the last
-release.
+The chip is signed off: the sign-off command's whole run gave SIGNOFF PASS
+(30 checks passed; frozen, rebuilt, levels and record not applicable) on
+the layout that `make signoff` built from a clean checkout with an empty
+`build/` (run record *make signoff from a clean checkout, flow variant
+chip*, section 5). Commit 237106e was cloned and built, and the checkout
+was brought to commit e5f7705 during the global route, before any stage
+that reads the changed files. After the first checks found a TopMetal1
+short that the router's own count had missed, the checkout was brought to
+commit 7299988, which rebuilt the two ECO rounds and everything after them
+from the same detailed routes, and the checks ran on that commit. The
+figures below come from that run. The pending list is empty.
 
 The RTL is frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
@@ -84,28 +45,36 @@ other two parts of that target, on the same build.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C) | no negative slack at 8.51 ns | -0.121 ns in func, mbist and jtag (22 of 11,255 endpoints, TNS -1.175 ns), all on the association claim path; shift and capture pass | sign-off run |
-| Hold, all corners | no negative slack | every mode and corner passes (worst +0.048 ns, shift and capture at the fast corner) | sign-off run |
+| Setup, slow corner (1.08 V, 125 C) | no negative slack at 8.51 ns | +0.057 ns in func, mbist and jtag (worst `gen_slot[23]` pri to centre); shift and capture +6.80 ns | sign-off run |
+| Hold, all corners | no negative slack | every mode and corner passes (worst +0.046 ns, fast corner) | sign-off run |
 | Setup and hold uncertainty | 0.26 / 0.6 ns setup, 50 ps hold | in every mode's SDC; sdc, constrained and exceptions pass | sign-off run |
 | Slew, capacitance, fanout | the kit's limits | no pin over any limit in any mode at any corner | sign-off run |
-| Clock slew | 150 ps | 95.7 ps at the typical corner, worst of 4,974 clock pins | sign-off run |
-| Detailed route | no violation | routing passes; antenna fails on one net (`u_core.u_hist.memory_dout[81]`, TopMetal1, ratio 852.1 against 200) | sign-off run |
+| Clock slew | 150 ps | 94.5 ps at the typical corner, worst of 4,974 clock pins | sign-off run |
+| Detailed route | no violation | routing passes (0 violations, opens and shorts); antenna passes (0 nets) | sign-off run |
 | Throughput | at most 2.0 core cycles a sample | 1.9999 | sign-off run |
 | Latency, FIFO read to FIFO write | at most 10 core cycles | 5 on the final netlist (105 reads) | own checks |
 | Bench, coverage, mutants | pass; 90% lines and branches | bench 17 of 17 and the gate-level runs pass; coverage 100% of lines and 99.2% of branches; mutants 26 of 30 and 15 of 20 caught (the survivors, such as `u_core.u_mbist.pass` without reset, are listed in the run record *Release 1.0 from a clean checkout*) | sign-off run |
-| Utilization | 53% in a square die | 52.92% on the final layout (cells 777,019 um2) | own checks |
+| Utilization | 53% in a square die | 52.94% on the final layout (cells 777,414 um2) | own checks |
 | Cells | about 31,000 | 37,410 logic cells at `N_SLOTS` 24 (`runs/slots.rst`) | `make synth` |
 | Scan shift | 8 chains within 2 flip-flops, lockup latches | 7 chains of 620 and 1 of 621 flip-flops; the shift simulation passes through all chains (877 cycles) on the final netlist | own checks |
 | Scan capture | one-domain capture on the final netlist at both corners | 96 patterns (32 per clock) at the slow and the fast corner, 4,961 flip-flops compared each, no wrong bit and no X | own checks |
 | MBIST | pass run and one planted fault per macro type, read through the TAP | 6 of 6 runs pass with slow-corner delays at 8.51 ns: the pass run reads PASS 1, and each planted fault reads its macro's FAIL bit | own checks |
-| Static IR drop | 2% per rail at 1.25 times the heavier workload's power | 0.185% VDD (2.22 mV) and 0.178% VSS at the video's 45.31 mW, so 0.23% at 1.25 times that; 0.189% VDD (2.27 mV) and 0.181% VSS at the MBIST load's 25.9 mW | sign-off run and MBIST power |
-| Power | both heavy workloads recorded | dense-interference video 45.31 mW (the heavier, and the sign-off workload); concurrent MBIST 25.9 mW | sign-off run and MBIST power |
-| DRC and LVS | no marker, no waiver | DRC passes with no marker (863 rules of the main and extra decks and density, 4,188 s); LVS passes | sign-off run |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no marker in 3,730 TopMetal2 shapes | own checks |
+| Static IR drop | 2% per rail at 1.25 times the heavier workload's power | 0.185% VDD (2.22 mV) and 0.178% VSS at the video's 45.30 mW, so 0.23% at 1.25 times that; 0.189% VDD (2.27 mV) and 0.181% VSS at the MBIST load's 25.89 mW | sign-off run and MBIST power |
+| Power | both heavy workloads recorded | dense-interference video 45.30 mW (the heavier, and the sign-off workload); concurrent MBIST 25.89 mW | sign-off run and MBIST power |
+| DRC and LVS | no marker, no waiver | DRC passes with no marker (863 rules of the main and extra decks and density, 4,838 s); LVS passes | sign-off run |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no marker in 3,736 TopMetal2 shapes | own checks |
+
+What the checks leave out is written in the run record: the SRAMs and pads
+are black boxes to DRC and LVS, the antenna check has no gate area for the
+pad inputs and bond pads, the static drop leaves out the pads' own current,
+and the kit's RC rules are nominal only, so the slow and fast corners
+scale every capacitance by 1.12 and 0.88. The mutant survivors stand as
+listed misses of the bench.
 
 The run records under `runs/` give the detail of each figure:
 `runs/signoff_chip.rst` for the build of these figures,
-`runs/eco_leftovers.rst` for the ECO's antenna, marker and load changes,
+`runs/eco_estimates.rst` for the ECO's estimate scaling and weak-driver
+buffers, `runs/eco_leftovers.rst` for the ECO's antenna, marker and load changes,
 `runs/clock_buffers.rst` for the clock tree buffer size,
 `runs/rebuffer_strings.rst` for the strings of rebuffer cells,
 `runs/floorplan_tracks.rst` for the floorplan of the histogram memory,
