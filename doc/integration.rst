@@ -39,8 +39,8 @@ File                                 Content                                    
                                                                                       checked for the seal ring and fill cells
 ``irb_chip.lef``                     Abstract of the chip                             ``write_abstract_lef -bloat_occupied_layers``
 ``irb_chip_CORNER.lib``              Timing model, one per corner                     ``write_timing_model`` in the func mode
-``irb_chip_CORNER.spef``             Parasitics, one per corner                       ``extract_parasitics`` with the platform's
-                                                                                      RC rules, in that corner's session
+``irb_chip_CORNER.spef``             Parasitics, one per corner                       ``extract_parasitics`` with the kit's RC
+                                                                                      rules, in that corner's session
 ``irb_chip.v``                       Netlist without supply pins                      ``write_verilog``
 ``irb_chip_pg.v``                    Netlist with supply pins                         ``write_verilog -include_pwr_gnd``
 ``irb_chip_MODE.sdc``                Constraints, one self-contained file per mode    ``write_sdc`` after the mode's SDC is read
@@ -211,7 +211,7 @@ external multiplexer.
 8. Power
 ========
 
-Both heavy workloads were run on the final netlist of release 1.0 with
+Both heavy workloads were run on the final netlist of release 1.1 with
 extracted parasitics at the typical corner, the video in
 the func mode in the whole sign-off run and the March in the mbist mode in
 its own run (``make power-mbist``). Their power and static drop are given
@@ -222,8 +222,8 @@ times the heavier workload's power, so 1.6% at its own power.
 =============================================  ========  ========  ========
 Workload                                       Power     VDD drop  VSS drop
 =============================================  ========  ========  ========
-Dense-interference video                       49.08 mW  0.230%    0.231%
-Concurrent MBIST, first 140 us of the March    29.01 mW  0.226%    0.230%
+Dense-interference video                       45.30 mW  0.185%    0.178%
+Concurrent MBIST, first 140 us of the March    25.89 mW  0.189%    0.181%
 =============================================  ========  ========  ========
 
 9. Test
@@ -239,7 +239,7 @@ Shift runs with ``test_mode`` and ``scan_en`` high. The tester drives
 ``clk``, ``smp_clk`` and ``tck`` at 25 MHz and in phase. The eight scan
 inputs are ``vin_data[7:0]`` and the eight scan outputs ``vout_data[7:0]``,
 each with a quarter period (10 ns) outside the chip. On the final database
-of commit 087a95e, seven chains hold 620 flip-flops and one holds 621, so a
+of release 1.1, seven chains hold 620 flip-flops and one holds 621, so a
 load takes 621 shift cycles. Lockup latches stand where a chain passes from
 one clock domain to another and add no cycle. In test mode ``rst_n`` drives
 the resets directly, without its synchronizers, and ``trst_n`` resets the
@@ -286,20 +286,17 @@ and the memory fill follows. The SPI port keeps working during MBIST, and
 10. Open items
 ==============
 
-The chip is not signed off. The items below are open on the sign-off run
-of release 1.0, whose layout ``make signoff`` built from a clean checkout
-of commit 5ac3e7c (flow variant ``closecr``), and each has a row in the
-project's pending list.
+None. The layout of release 1.1, which ``make signoff`` built from a clean
+checkout (flow of commit 7299988, flow variant ``chip``), passed the
+sign-off command's whole run, and the project's pending list is empty.
+What the checks leave out is listed below.
 
-================================  ==========================================
-Item                              State
-================================  ==========================================
-Setup, slow corner                -1.325 ns in func, mbist and jtag at
-                                  262 endpoints in the association array
-Slew and capacitance              13 and 13 pins over at the slow corner,
-                                  SRAM address slew 0.519 ns at the
-                                  typical corner (at most 0.476)
-Clock slew, typical corner        358.6 ps at 20 clock pins (at most 150)
-================================  ==========================================
+- The SRAMs and pads are black boxes to DRC and LVS.
+- The antenna check has no gate area for the pad inputs and bond pads.
+- The static drop leaves out the pads' own current.
+- The kit's RC rules are nominal only, so the slow and fast corners scale
+  every capacitance by 1.12 and 0.88.
 
-The timing views of section 2 describe this layout and carry its misses.
+The timing views of section 2 describe this layout. Their own read-back
+gives the func mode's slack from the models and the hand-off SPEF, which
+need not equal the sign-off figure (+0.057 ns at the slow corner).

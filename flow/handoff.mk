@@ -10,10 +10,8 @@ HANDOFF_SOURCE  = build/flow/results/ihp-sg13g2/irb_chip/$(FLOW_VARIANT)
 HANDOFF_ODB     = $(HANDOFF_SOURCE)/6_final.odb
 HANDOFF_DIR     = build/handoff/$(FLOW_VARIANT)
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
-# The kit's extraction rules that sign-off reads. The flow's own ECO rounds
-# extract with the platform's rcx_patterns.rules: on the layout of commit
-# 7299988 the views made with those read -0.163 ns of setup at the slow
-# corner, where sign-off reads +0.057 ns.
+# The kit's extraction rules that sign-off reads, in place of the
+# platform's rcx_patterns.rules that the flow's ECO rounds extract with
 HANDOFF_RULES   = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   = func shift capture mbist jtag

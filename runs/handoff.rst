@@ -177,3 +177,45 @@ The read-back in OpenSTA passed:
 As in section 1, this slack comes from the kit's Liberty and the flow's
 nominal extraction, and it is not the sign-off figure (-1.325 ns on the
 same layout).
+
+6. Release 1.1 layout
+=====================
+
+``make handoff`` was run from the clean checkout of commit dd2a1d2, on the
+final database that ``make signoff`` built from the clean checkout of the
+run record *make signoff from a clean checkout, flow variant chip*,
+section 5 (``6_final.odb`` of 2026-12-27 21:33 UTC, 103,044,820 bytes),
+beside the release run and at a lower priority. The listing gives the
+commit as clean. A first run from the checkout of that build stopped at
+the typical corner, where a scale of 1 left the SPEF text unchanged and
+the scaling read it as a missing capacitance unit; commit 1316000 fixed
+the test. From dd2a1d2 on, the SPEF files are extracted with
+``IHP_rcx_patterns.rules``, the rules that sign-off reads, in place of the
+platform's ``rcx_patterns.rules``. The sizes that differ from section 1
+are given below.
+
+================================  ============
+File                              Bytes
+================================  ============
+``irb_chip.gds``                  132,271,364
+``irb_chip.v``                    6,183,976
+``irb_chip_pg.v``                 7,699,688
+``irb_chip_slow_1p08V_125C.lib``  37,853
+``irb_chip_*.spef``               58,235,575 (typical 58,235,572)
+``irb_chip_capture.sdc``          667,687
+================================  ============
+
+The read-back in OpenSTA passed:
+
+.. code-block:: text
+
+   pinout_table: PASS 72 pads (north 19 east 21 south 11 west 21)
+   handoff_check: func at slow_1p08V_125C, setup -0.163 ns, hold 0.047 ns
+   handoff_check: PASS 3 models, netlist, SPEF and 5 modes
+
+The read-back's setup figure was -0.163 ns with either rules file, while
+sign-off reads +0.057 ns on the same layout. The read-back times the
+written func SDC on the hand-off netlist and slow SPEF alone, and the
+cause of the difference was not traced, so its figure is no timing
+sign-off of the views. The pad table is the same file as before (same
+SHA-256), so the pinout section of the interface document is unchanged.
