@@ -22,9 +22,15 @@ global route on the same layout.
 
 ## Status
 
-The chip is signed off: the sign-off command's whole run gave SIGNOFF PASS
-(30 checks passed; frozen, rebuilt, levels and record not applicable) on
-the layout that `make signoff` built from a clean checkout with an empty
+Release 1.1 (commit dd2a1d2, run record *Release 1.1 from a clean
+checkout*) is signed off: its release run gave SIGNOFF PASS (31 checks
+passed; frozen, rebuilt and levels not applicable) on the layout of the picture,
+with the release bars and nothing open.
+
+The figures below come from `make signoff`, whose whole run of the
+sign-off command also gave SIGNOFF PASS (30 checks passed; frozen,
+rebuilt, levels and record not applicable), on the layout that it built
+from a clean checkout with an empty
 `build/` (run record *make signoff from a clean checkout, flow variant
 chip*, section 5). Commit 237106e was cloned and built, and the checkout
 was brought to commit e5f7705 during the global route, before any stage
@@ -32,7 +38,7 @@ that reads the changed files. After the first checks found a TopMetal1
 short that the router's own count had missed, the checkout was brought to
 commit 7299988, which rebuilt the two ECO rounds and everything after them
 from the same detailed routes, and the checks ran on that commit. The
-figures below come from that run. The pending list is empty.
+pending list is empty, and nothing is open.
 
 The RTL is frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
@@ -53,7 +59,7 @@ other two parts of that target, on the same build.
 | Detailed route | no violation | routing passes (0 violations, opens and shorts); antenna passes (0 nets) | sign-off run |
 | Throughput | at most 2.0 core cycles a sample | 1.9999 | sign-off run |
 | Latency, FIFO read to FIFO write | at most 10 core cycles | 5 on the final netlist (105 reads) | own checks |
-| Bench, coverage, mutants | pass; 90% lines and branches | bench 17 of 17 and the gate-level runs pass; coverage 100% of lines and 99.2% of branches; mutants 26 of 30 and 15 of 20 caught (the survivors, such as `u_core.u_mbist.pass` without reset, are listed in the run record *Release 1.0 from a clean checkout*) | sign-off run |
+| Bench, coverage, mutants | pass; 90% lines and branches | bench 17 of 17 and the gate-level runs pass; coverage 100% of lines and 99.2% of branches; mutants 26 of 30 and 15 of 20 caught (the survivors, such as `u_core.u_mbist.pass` without reset, are listed in the run record *Release 1.1 from a clean checkout*) | sign-off run |
 | Utilization | 53% in a square die | 52.94% on the final layout (cells 777,414 um2) | own checks |
 | Cells | about 31,000 | 37,410 logic cells at `N_SLOTS` 24 (`runs/slots.rst`) | `make synth` |
 | Scan shift | 8 chains within 2 flip-flops, lockup latches | 7 chains of 620 and 1 of 621 flip-flops; the shift simulation passes through all chains (877 cycles) on the final netlist | own checks |
@@ -79,7 +85,8 @@ buffers, `runs/eco_leftovers.rst` for the ECO's antenna, marker and load changes
 `runs/rebuffer_strings.rst` for the strings of rebuffer cells,
 `runs/floorplan_tracks.rst` for the floorplan of the histogram memory,
 `runs/clock_latency.rst` for the clock latency balance,
-`runs/release_1_0.rst` for the release, `runs/corner_rc.rst` for the corner
+`runs/release_1_1.rst` for the release of this layout,
+`runs/release_1_0.rst` for the first release, `runs/corner_rc.rst` for the corner
 capacitance, detour and clock slew changes, `runs/sram_crossing.rst`
 for TopMetal1's capacity over the SRAMs, `runs/eco_repair.rst` for the routed ECO,
 `runs/closure.rst` for the closure layouts and their timing, `runs/signoff_first.rst`
@@ -129,7 +136,8 @@ database.
 | `make route-images`, `make doc-image` | pictures of the routed chip and its congestion, and their small copies |
 
 Build results go to `build/`, which may be a link to a cache folder. The
-flow variant is `chip` (`FLOW_VARIANT`). Release 1.0 was built as
+flow variant is `chip` (`FLOW_VARIANT`). Release 1.1 was built as
+variant `chip` by the flow of commit 7299988. Release 1.0 was built as
 variant `closecr` by the flow of commit 5ac3e7c.
 
 ## Contents
