@@ -8,30 +8,12 @@ import argparse
 import re
 import sys
 
+from liberty_text import group_end, groups
+
 
 def fail(message):
     print(f"forwarded_clock: FAIL {message}", flush=True)
     sys.exit(1)
-
-
-def group_end(text, start):
-    """Index just past the brace that closes the group opened at or after start."""
-    depth = 0
-    for index in range(text.index("{", start), len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return index + 1
-    fail("unbalanced braces")
-
-
-def groups(text, head):
-    found = []
-    for match in re.finditer(rf"^[ \t]*{head}\s*\(", text, re.M):
-        found.append(text[match.start():group_end(text, match.start())])
-    return found
 
 
 def table(timing, name):
@@ -73,8 +55,12 @@ def main():
         if key in arcs:
             fail(f"two {key[1]} arcs from {key[0]} on {args.pin}")
         arcs[key] = timing
-    if set(arcs) != {(args.clock, "rising_edge"), (args.clock, "falling_edge")}:
-        fail(f"arcs on {args.pin} are {sorted(arcs)}, expected {args.clock}'s two edges")
+    # Arcs of other clocks stay as written (in shift mode a tck register
+    # gates vout_clk while test_mode and QUIET are set)
+    source_arcs = {key for key in arcs if key[0] == args.clock}
+    if source_arcs != {(args.clock, "rising_edge"), (args.clock, "falling_edge")}:
+        fail(f"arcs on {args.pin} from {args.clock} are {sorted(source_arcs)}, expected its two edges")
+    others = len(arcs) - len(source_arcs)
     rise = arcs[(args.clock, "rising_edge")]
     fall = arcs[(args.clock, "falling_edge")]
 
@@ -100,7 +86,8 @@ def main():
 
     with open(args.out, "w") as target:
         target.write(text[:pin_start] + updated + text[pin_end:])
-    print(f"forwarded_clock: PASS {args.pin} from {args.clock} as one combinational arc", flush=True)
+    print(f"forwarded_clock: PASS {args.pin} from {args.clock} as one combinational arc, "
+          f"{others} arcs of other clocks kept", flush=True)
 
 
 if __name__ == "__main__":

@@ -28,19 +28,23 @@ endif
 HANDOFF_ROAD   = openroad -exit -no_init -threads 4
 HANDOFF_PYROAD = openroad -python -exit -no_init -threads 4
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
-HANDOFF_ENV    = PDK_ROOT=$(PDK_ROOT) IRB_HANDOFF_ODB=$(HANDOFF_ODB) \
+HANDOFF_ENV    = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) IRB_HANDOFF_ODB=$(HANDOFF_ODB) \
                  IRB_HANDOFF_DIR=$(HANDOFF_DIR) IRB_HANDOFF_WORK=$(HANDOFF_WORK)
 
-HANDOFF_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),irb_chip_$(corner).lib)
+# Timing models: the func mode as irb_chip_CORNER, the shift mode for the
+# scan ports as irb_chip_shift_CORNER
+HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),irb_chip_$(corner) irb_chip_shift_$(corner))
+HANDOFF_LIBS   = $(addsuffix .lib,$(HANDOFF_MODELS))
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),irb_chip_$(corner).spef)
 HANDOFF_SDCS  = $(foreach mode,$(HANDOFF_MODES),irb_chip_$(mode).sdc)
 HANDOFF_VIEWS = irb_chip.gds irb_chip.lef irb_chip.v irb_chip_pg.v irb_chip_pinout.csv \
-                $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+                irb_chip_clocks.csv $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 .PHONY: handoff pinout
 .NOTPARALLEL: handoff
-.SECONDARY: $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_LIBS))
+.SECONDARY: $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_LIBS) $(addsuffix _ocv.tsv,$(HANDOFF_MODELS)) \
+  $(addsuffix _model.sdc,$(HANDOFF_MODELS)))
 
 # ---------------------------------------------------------------------------
 # Listing
@@ -76,22 +80,60 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/irb_chip_%.sdc: \
 	  || { tail -20 $(HANDOFF_WORK)/mode_$*.log; rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------------------
-# Corner views: SPEF, and the timing model with its forwarded clock arc
+# Corner parasitics
 # ---------------------------------------------------------------------------
-$(HANDOFF_DIR)/irb_chip_%.spef $(HANDOFF_WORK)/irb_chip_%.lib $(HANDOFF_WORK)/liberty_%.txt: \
-    $(HANDOFF_ODB) $(HANDOFF_DIR)/irb_chip_func.sdc $(HANDOFF_RULES) flow/handoff_views.tcl \
-    flow/spef_scale.tcl flow/config.mk
+$(HANDOFF_DIR)/irb_chip_%.spef $(HANDOFF_WORK)/liberty_%.txt: \
+    $(HANDOFF_ODB) $(HANDOFF_RULES) flow/handoff_views.tcl flow/spef_scale.tcl flow/config.mk
 	@mkdir -p $(HANDOFF_WORK)
 	case $* in slow_*) scale=$(HANDOFF_C_SLOW);; fast_*) scale=$(HANDOFF_C_FAST);; *) scale=1;; esac; \
 	$(HANDOFF_ENV) IRB_HANDOFF_STEP=corner IRB_HANDOFF_CORNER=$* IRB_HANDOFF_RULES=$(HANDOFF_RULES) \
 	  IRB_HANDOFF_C_SCALE=$$scale \
 	  $(HANDOFF_ROAD) flow/handoff_views.tcl > $(HANDOFF_WORK)/corner_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/corner_$*.log; \
-	       rm -f $(HANDOFF_DIR)/irb_chip_$*.spef $(HANDOFF_WORK)/irb_chip_$*.lib $(HANDOFF_WORK)/liberty_$*.txt; \
-	       exit 1; }
+	       rm -f $(HANDOFF_DIR)/irb_chip_$*.spef $(HANDOFF_WORK)/liberty_$*.txt; exit 1; }
 
-$(HANDOFF_DIR)/irb_chip_%.lib: $(HANDOFF_WORK)/irb_chip_%.lib flow/forwarded_clock.py
-	python3 flow/forwarded_clock.py --lib $< --out $@ --pin vout_clk --clock smp_clk || { rm -f $@; exit 1; }
+# ---------------------------------------------------------------------------
+# Timing models with the sign-off derates and the forwarded clock arc
+# ---------------------------------------------------------------------------
+# Model name to mode and corner
+handoff_mode   = $(if $(findstring _shift_,$(1)),shift,func)
+handoff_corner = $(patsubst irb_chip_%,%,$(patsubst irb_chip_shift_%,%,$(1)))
+
+define handoff_model
+$(HANDOFF_WORK)/$(1).lib $(HANDOFF_WORK)/$(1)_ocv.tsv $(HANDOFF_WORK)/$(1)_model.sdc &: \
+    $(HANDOFF_ODB) $(HANDOFF_DIR)/irb_chip_$(call handoff_corner,$(1)).spef \
+    $(HANDOFF_DIR)/irb_chip_$(call handoff_mode,$(1)).sdc flow/handoff_views.tcl
+	$(HANDOFF_ENV) IRB_HANDOFF_STEP=model IRB_HANDOFF_MODEL=$(1) \
+	  IRB_HANDOFF_MODE=$(call handoff_mode,$(1)) IRB_HANDOFF_CORNER=$(call handoff_corner,$(1)) \
+	  $(HANDOFF_ROAD) flow/handoff_views.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/model_$(1).log; \
+	       rm -f $(HANDOFF_WORK)/$(1).lib $(HANDOFF_WORK)/$(1)_ocv.tsv $(HANDOFF_WORK)/$(1)_model.sdc; exit 1; }
+
+$(HANDOFF_DIR)/$(1).lib: $(HANDOFF_WORK)/$(1).lib $(HANDOFF_WORK)/$(1)_ocv.tsv \
+    flow/model_ocv.py flow/forwarded_clock.py flow/liberty_text.py
+	python3 flow/model_ocv.py --lib $(HANDOFF_WORK)/$(1).lib --margins $(HANDOFF_WORK)/$(1)_ocv.tsv \
+	  --sdc $(HANDOFF_WORK)/$(1)_model.sdc --out $(HANDOFF_WORK)/$(1)_ocv.lib || exit 1
+	python3 flow/forwarded_clock.py --lib $(HANDOFF_WORK)/$(1)_ocv.lib --out $$@ \
+	  --pin vout_clk --clock smp_clk || { rm -f $$@; exit 1; }
+endef
+$(foreach model,$(HANDOFF_MODELS),$(eval $(call handoff_model,$(model))))
+
+# ---------------------------------------------------------------------------
+# Clock insertion delay and skew
+# ---------------------------------------------------------------------------
+# One session for each mode at each corner, on the hand-off parasitics
+$(HANDOFF_DIR)/irb_chip_clocks.csv: $(HANDOFF_ODB) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SPEFS)) \
+    $(wildcard constraints/irb_chip_*.sdc) scripts/clock_insertion.tcl flow/corner_liberty.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	rm -f $@.part
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) IRB_CLOCK_ODB=$(HANDOFF_ODB) \
+	    IRB_CLOCK_MODE=$$mode IRB_CLOCK_CORNER=$$corner IRB_CLOCK_SPEF=$(HANDOFF_DIR)/irb_chip_$$corner.spef \
+	    IRB_CLOCK_TABLE=$@.part IRB_CONSTRAINTS=constraints \
+	    $(HANDOFF_ROAD) scripts/clock_insertion.tcl > $(HANDOFF_WORK)/clocks_$${mode}_$$corner.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/clocks_$${mode}_$$corner.log; rm -f $@.part; exit 1; }; \
+	done; done
+	mv $@.part $@
 
 # ---------------------------------------------------------------------------
 # Layout views
@@ -116,19 +158,61 @@ $(HANDOFF_DIR)/irb_chip_pinout.csv: $(HANDOFF_ODB) scripts/pinout_table.py
 # Read-back in OpenSTA
 # ---------------------------------------------------------------------------
 # Any warning, such as a name in the SPEF or an SDC that the netlist lacks,
-# fails the check.
-HANDOFF_SLOW = $(firstword $(HANDOFF_CORNERS))
+# fails the check. Every mode is then timed at every corner on the written
+# views and held to the sign-off report of the same database, and each
+# model to the flat port timing (flow/handoff_compare.py gives the
+# tolerance and its reason).
+HANDOFF_SLOW     = $(firstword $(HANDOFF_CORNERS))
+HANDOFF_SIGNOFF ?= build/signoff/irb_chip/report.json
+HANDOFF_STA      = sta -no_init -no_splash -exit
+HANDOFF_TIMED    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                     $(HANDOFF_WORK)/slack_$(mode)_$(corner).tsv)) \
+                   $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_WORK)/model_$(model).tsv)
+
+# The session's log may hold no warning
+handoff_quiet = if grep -q "^Warning" $(1); then grep "^Warning" $(1) | head -20; \
+	  echo "handoff_check: FAIL warnings in $(1)"; rm -f $(2); exit 1; fi
+
+define handoff_slack
+$(HANDOFF_WORK)/slack_$(1)_$(2).tsv: $(HANDOFF_DIR)/irb_chip.v $(HANDOFF_DIR)/irb_chip_$(2).spef \
+    $(HANDOFF_DIR)/irb_chip_$(1).sdc $(HANDOFF_WORK)/liberty_$(2).txt flow/handoff_timing.tcl
+	IRB_HANDOFF_DIR=$(HANDOFF_DIR) IRB_HANDOFF_WORK=$(HANDOFF_WORK) IRB_HANDOFF_CHECK=mode \
+	  IRB_HANDOFF_MODE=$(1) IRB_HANDOFF_CORNER=$(2) IRB_HANDOFF_RESULTS=$$@ \
+	  $(HANDOFF_STA) flow/handoff_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; rm -f $$@; exit 1; }
+	@$(call handoff_quiet,$$@.log,$$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_slack,$(mode),$(corner)))))
+
+define handoff_flat
+$(HANDOFF_WORK)/model_$(1).tsv: $(HANDOFF_DIR)/irb_chip.v $(HANDOFF_DIR)/irb_chip_$(call handoff_corner,$(1)).spef \
+    $(HANDOFF_WORK)/$(1)_model.sdc $(HANDOFF_DIR)/$(1).lib \
+    $(HANDOFF_WORK)/liberty_$(call handoff_corner,$(1)).txt flow/handoff_timing.tcl
+	loads=$$$$(sed -n 's/^ *index_1("\([^"]*\)");/\1/p' $(HANDOFF_DIR)/$(1).lib | head -1 | tr -d ' '); \
+	[ -n "$$$$loads" ] || { echo "handoff_check: FAIL no load points in $(1).lib"; exit 1; }; \
+	IRB_HANDOFF_DIR=$(HANDOFF_DIR) IRB_HANDOFF_WORK=$(HANDOFF_WORK) IRB_HANDOFF_CHECK=model \
+	  IRB_HANDOFF_MODEL=$(1) IRB_HANDOFF_CORNER=$(call handoff_corner,$(1)) IRB_HANDOFF_LOADS=$$$$loads \
+	  IRB_HANDOFF_RESULTS=$$@ $(HANDOFF_STA) flow/handoff_timing.tcl > $$@.log 2>&1 \
+	  || { tail -20 $$@.log; rm -f $$@; exit 1; }
+	@$(call handoff_quiet,$$@.log,$$@)
+endef
+$(foreach model,$(HANDOFF_MODELS),$(eval $(call handoff_flat,$(model))))
 
 $(HANDOFF_WORK)/check.log: $(filter-out %.gds %.csv %_pg.v %.lef,$(HANDOFF_FILES)) \
-    $(HANDOFF_WORK)/liberty_$(HANDOFF_SLOW).txt flow/handoff_check.tcl
+    $(HANDOFF_WORK)/liberty_$(HANDOFF_SLOW).txt $(HANDOFF_TIMED) $(HANDOFF_SIGNOFF) \
+    flow/handoff_check.tcl flow/handoff_compare.py
 	IRB_HANDOFF_DIR=$(HANDOFF_DIR) IRB_HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	  IRB_HANDOFF_MODES="$(HANDOFF_MODES)" IRB_HANDOFF_LIBERTY="$$(cat $(HANDOFF_WORK)/liberty_$(HANDOFF_SLOW).txt)" \
-	  sta -no_init -no_splash -exit flow/handoff_check.tcl > $@.part 2>&1 \
+	  IRB_HANDOFF_MODES="$(HANDOFF_MODES)" IRB_HANDOFF_MODELS="$(HANDOFF_MODELS)" \
+	  IRB_HANDOFF_LIBERTY="$$(cat $(HANDOFF_WORK)/liberty_$(HANDOFF_SLOW).txt)" \
+	  $(HANDOFF_STA) flow/handoff_check.tcl > $@.part 2>&1 \
 	  || { cat $@.part; exit 1; }
-	@if grep -q "^Warning" $@.part; then grep "^Warning" $@.part | head -20; \
-	  echo "handoff_check: FAIL $$(grep -c '^Warning' $@.part) warnings"; exit 1; fi
+	@$(call handoff_quiet,$@.part,$@.part)
+	python3 flow/handoff_compare.py --report $(HANDOFF_SIGNOFF) --odb $(HANDOFF_ODB) --odb-key $(HANDOFF_ODB) \
+	  --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" --results $(HANDOFF_WORK) \
+	  --models "$(HANDOFF_MODELS)" --model-dir $(HANDOFF_DIR) >> $@.part 2>&1 \
+	  || { cat $@.part; exit 1; }
 	@mv $@.part $@
-	@grep "^handoff_check" $@
+	@grep "handoff_" $@
 
 # ---------------------------------------------------------------------------
 # Pinout section of the interface specification

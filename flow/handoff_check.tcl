@@ -28,11 +28,9 @@ set slow [lindex $corners 0]
 read_spef $out/irb_chip_$slow.spef
 
 read_sdc $out/irb_chip_func.sdc
-puts [format "handoff_check: func at %s, setup %.3f ns, hold %.3f ns" $slow \
-        [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# The other modes are read into modes of their own after the report, only
-# so that their names are resolved on the netlist.
+# The other modes are read into modes of their own, only so that their
+# names are resolved on the netlist.
 foreach mode $modes {
   if { $mode != "func" } {
     read_sdc -mode $mode $out/irb_chip_$mode.sdc
@@ -42,17 +40,20 @@ foreach mode $modes {
 # ---------------------------------------------------------------------------
 # Timing models
 # ---------------------------------------------------------------------------
-foreach corner $corners {
-  read_liberty $out/irb_chip_$corner.lib
-  set cell [get_lib_cells -quiet irb_chip_$corner/irb_chip]
+# OpenSTA holds cells of one name in several libraries to the same arcs,
+# which the func and shift models are not, so that warning is left out.
+suppress_msg 1111
+foreach model $::env(IRB_HANDOFF_MODELS) {
+  read_liberty $out/$model.lib
+  set cell [get_lib_cells -quiet $model/irb_chip]
   if { $cell == "" } {
-    fail "irb_chip_$corner.lib holds no cell irb_chip"
+    fail "$model.lib holds no cell irb_chip"
     continue
   }
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if { [get_lib_pins -quiet irb_chip_$corner/irb_chip/$name] == "" } {
-      fail "irb_chip_$corner.lib has no pin $name"
+    if { [get_lib_pins -quiet $model/irb_chip/$name] == "" } {
+      fail "$model.lib has no pin $name"
     }
   }
 
@@ -61,15 +62,16 @@ foreach corner $corners {
     set from [$arcs from]
     set to   [$arcs to]
     if { $from != "NULL" && $to != "NULL" && [$to bus_name] == "vout_clk" } {
+      # Only smp_clk's one combinational arc may come from smp_clk
       if { [$from bus_name] == "smp_clk" && [$arcs role] == "combinational" } {
         incr forwarded
-      } else {
-        fail "irb_chip_$corner.lib: vout_clk has a [$arcs role] arc from [$from bus_name]"
+      } elseif { [$from bus_name] == "smp_clk" } {
+        fail "$model.lib: vout_clk has a [$arcs role] arc from [$from bus_name]"
       }
     }
   }
   if { $forwarded != 1 } {
-    fail "irb_chip_$corner.lib: $forwarded combinational arcs from smp_clk to vout_clk, expected 1"
+    fail "$model.lib: $forwarded combinational arcs from smp_clk to vout_clk, expected 1"
   }
 }
 
@@ -77,4 +79,4 @@ if { $failed > 0 } {
   puts "handoff_check: FAIL $failed problems"
   exit 1
 }
-puts "handoff_check: PASS [llength $corners] models, netlist, SPEF and [llength $modes] modes"
+puts "handoff_check: PASS [llength $::env(IRB_HANDOFF_MODELS)] models, netlist, SPEF and [llength $modes] modes"

@@ -5,43 +5,11 @@
 set step $::env(IRB_HANDOFF_STEP)
 set out  $::env(IRB_HANDOFF_DIR)
 set work $::env(IRB_HANDOFF_WORK)
-if { $step ni {mode corner layout} } {
+if { $step ni {mode corner model layout} } {
   error "unknown hand-off step $step"
 }
 
-# Kit Liberty by corner: standard cells, pads and SRAMs. The kit's SRAMs
-# have no fast view at -40 C, so the -55 C one stands in.
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corner_views {
-  slow_1p08V_125C {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
-  typ_1p20V_25C   {typ_1p20V_25C   typ_1p2V_3p3V_25C    typ_1p20V_25C}
-  fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
-
-proc read_corner { corner } {
-  global kit corner_views
-  if { ![dict exists $corner_views $corner] } {
-    error "no Liberty set for corner $corner"
-  }
-  lassign [dict get $corner_views $corner] cells pads srams
-  set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib \
-                  $kit/sg13g2_io/lib/sg13g2_io_$pads.lib]
-  set macros {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if { [$master isBlock] && [lsearch $macros [$master getName]] < 0 } {
-      lappend macros [$master getName]
-      lappend files $kit/sg13g2_sram/lib/[$master getName]_$srams.lib
-    }
-  }
-  foreach file $files {
-    if { ![file exists $file] } {
-      error "Liberty $file not found"
-    }
-    read_liberty $file
-  }
-  return $files
-}
+source [file join [file dirname [info script]] corner_liberty.tcl]
 
 read_db $::env(IRB_HANDOFF_ODB)
 
@@ -59,7 +27,7 @@ if { $step == "mode" } {
 }
 
 # ===========================================================================
-# Corner views: parasitics and timing model
+# Corner parasitics
 # ===========================================================================
 if { $step == "corner" } {
   set corner $::env(IRB_HANDOFF_CORNER)
@@ -78,21 +46,33 @@ if { $step == "corner" } {
   write_scaled_spef $work/irb_chip_${corner}_nominal.spef $out/irb_chip_$corner.spef \
     $::env(IRB_HANDOFF_C_SCALE)
   file delete $work/irb_chip_${corner}_nominal.spef
+}
+
+# ===========================================================================
+# Timing model of one mode at one corner
+# ===========================================================================
+if { $step == "model" } {
+  set corner $::env(IRB_HANDOFF_CORNER)
+  set mode $::env(IRB_HANDOFF_MODE)
+  set model $::env(IRB_HANDOFF_MODEL)
+  read_corner $corner
   read_spef $out/irb_chip_$corner.spef
 
   # Model constraints
-  # The functional mode's written SDC without driving cells, since
+  # The mode's written SDC without driving cells, since
   # write_timing_model would count the clock port's driver into every arc,
   # and without the generated vout_clk, which the model writer turns into
   # arcs clocked by vout_clk itself. forwarded_clock.py then gives vout_clk
-  # its arc from smp_clk.
-  set source [open $out/irb_chip_func.sdc]
+  # its arc from smp_clk. Port delays are left out too, since the model
+  # writer sets them aside and the input margins below need the ports free.
+  set source [open $out/irb_chip_$mode.sdc]
   set text [string map [list "\\\n" " "] [read $source]]
   close $source
-  set model_sdc $work/irb_chip_func_model_$corner.sdc
+  set model_sdc $work/${model}_model.sdc
   set target [open $model_sdc w]
   foreach line [split $text "\n"] {
-    if { [regexp {^\s*set_driving_cell\s} $line] || [string match "*vout_clk*" $line] } {
+    if { [regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay)\s} $line]
+         || [string match "*vout_clk*" $line] } {
       continue
     }
     puts $target $line
@@ -104,7 +84,19 @@ if { $step == "corner" } {
   # A source latency would be folded into every arc of the model
   set_clock_latency -source 0 [all_clocks]
 
-  write_timing_model -library_name irb_chip_$corner -cell_name irb_chip $work/irb_chip_$corner.lib
+  write_timing_model -library_name $model -cell_name irb_chip $work/$model.lib
+
+  # Input margins with OCV
+  # write_timing_model also sets the SDC's derates aside, so its setup and
+  # hold margins of the inputs lack them. They are measured again here with
+  # the derates in force, and model_ocv.py writes them into the model. With
+  # the derates taken out, these margins equal the model writer's to 0.01 ps.
+  source [file join [file dirname [info script]] input_margins.tcl]
+  set margins [open $work/${model}_ocv.tsv w]
+  foreach row [input_margins [data_inputs]] {
+    puts $margins [join $row "\t"]
+  }
+  close $margins
 }
 
 # ===========================================================================
