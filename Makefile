@@ -322,3 +322,4 @@ own-floorplan: $(OWN_ODB)
 include tb/capture.mk
 include tb/mbist_gate.mk
 include flow/handoff.mk
+include tests/proofs/proofs.mk

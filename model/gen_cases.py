@@ -29,6 +29,14 @@ BLIND = 300
 PRESET_SLACK = 8192
 TAIL_WORDS = 65536
 
+# A case with exact_time also reads the arrival halves REC0 and REC1 of every
+# used slot, which the slack test then leaves out. The chip reads one idle
+# word at the TIME preset before the stream, because the input pad register
+# keeps its last word while the sample clock is stopped and hands it to the
+# FIFO on the first edge after the restart. The model reads it as well.
+EXACT_FIELDS = (irb.REC0, irb.REC1)
+LEAD_WORDS = 1
+
 
 # =============================================================================
 # Stimulus
@@ -107,7 +115,7 @@ def build_stream(sweeps, interferers, seed, extra=None):
 class Case:
     def __init__(self, name, summary, words, position, config, plan,
                  period_ns=20.0, timings=None, presets=None, require=None,
-                 base_timing=None):
+                 base_timing=None, exact_time=False):
         self.name = name
         self.summary = summary
         self.words = words
@@ -119,12 +127,16 @@ class Case:
         self.presets = presets
         self.require = require
         self.base_timing = base_timing or irb.Timing()
+        self.exact_time = exact_time
+        self.lead_words = LEAD_WORDS if exact_time else 0
 
 
 def run_model(case, timing, preset):
     core = irb.Core(N_SLOTS, timing)
     for addr, value in with_preset(case.config, preset):
         core.write(addr, value)
+    for _ in range(case.lead_words):
+        core.step(0, 0, 0)
     outputs = []
     for sos, valid, data in case.words:
         outputs.append((sos, valid, core.step(sos, valid, data)))
@@ -156,9 +168,9 @@ def with_preset(config, preset):
     return result
 
 
-def record_fields(core, index):
+def record_fields(core, index, exact_time=False):
     """Record registers of one slot whose value does not depend on the testbench."""
-    if index not in core.used:
+    if index not in core.used or exact_time:
         return [irb.REC0, irb.REC1, irb.REC2, irb.REC3]
     fields = [irb.REC2, irb.REC3]
     last = core.records[index][0]
@@ -182,7 +194,7 @@ def run_checks(case, core):
             for index in slots:
                 core.write(irb.REC_SEL, index)
                 pairs.append((0x80 | irb.REC_SEL, index))
-                for addr in record_fields(core, index):
+                for addr in record_fields(core, index, case.exact_time):
                     pairs.append((addr, core.read(addr)))
         else:
             raise ValueError(item)
@@ -222,7 +234,7 @@ def event_cells(case, core, preset):
         kind = event[1]
         if kind not in ("claim", "spawn", "confirm", "drop_misses"):
             continue
-        n = (event[0] - preset) & irb.MASK24
+        n = (event[0] - preset - case.lead_words) & irb.MASK24
         if n >= length:
             continue
         if case.position[n] < BLIND:
@@ -254,7 +266,10 @@ def evaluate(case):
     # idle words before the stream shift the time base only
     if preset is not None:
         shifted, later = run_model(case, case.base_timing, (preset + PRESET_SLACK) & irb.MASK24)
-        if shifted != outputs or replay_checks(reference, later) != reference:
+        kept = [i for i, (addr, _) in enumerate(reference)
+                if not (case.exact_time and addr in EXACT_FIELDS)]
+        shifted_checks = replay_checks(reference, later)
+        if shifted != outputs or any(shifted_checks[i] != reference[i] for i in kept):
             raise irb.ModelError("%s: result depends on idle words before the stream"
                                  % case.name)
 
@@ -451,11 +466,12 @@ def case_tracks():
         "interferers with PRIs of 433, 617 and 1,051 words. Each spawns a track that",
         "confirms and is blanked by prediction. The third interferer stops at word",
         "%d and its track is dropped after four observed misses. The record of" % stop,
-        "every slot is read back.",
+        "every slot is read back, the arrival of the last claim included, which",
+        "holds only with exactly one idle word read between the preset and the stream.",
     ]
     return Case("tracks", summary, words, position, config, plan,
                 timings=normal_timings(20.0 / CLK_NS),
-                presets=presets_around(0x7C))
+                presets=presets_around(0x7C), exact_time=True)
 
 
 def case_workload():
@@ -669,6 +685,64 @@ def case_slots():
                 presets=presets_around(0x52))
 
 
+def slot_gap_sources(length, pri):
+    rng = random.Random(61)
+    phases = [(25 * index) // 2 for index in range(N_SLOTS + 2)]
+    begin = 2 * length + 400
+    return [Interferer(begin + phase + (0 if index % 2 == 0 else 3 * pri), pri,
+                       rng.randint(2, 5), rng.randint(6000, 9000))
+            for index, phase in enumerate(phases)]
+
+
+def case_slot_gap():
+    # The interferers are those of the slots case, none of them stopping.
+    # A first model run finds the one whose track spawns into slot 19, and
+    # from word `hidden` on its pulses fall in short runs of invalid cells.
+    # The cells past the pulse stay valid, so the words between the end of
+    # each window of slot 19 and its close are active.
+    length = 2331
+    count = 12
+    pri = 999
+    hidden = 7 * length
+    sweeps = standard_sweeps(count, length)
+    sources = slot_gap_sources(length, pri)
+    config = settings(ALL_ON, SPAWN_THR=0x0001, HIST_CFG=0xF902)
+    plan = STATUS_PLAN + [("records", "all")]
+    presets = presets_around(0x5A)
+    words, position = build_stream(sweeps, sources, seed=67)
+    probe = Case("slot_gap", [], words, position, config, plan)
+    _, core = run_model(probe, probe.base_timing, presets[0])
+    spawn = next(e for e in core.events if e[1] == "spawn" and e[2] == 19)
+    word = (spawn[3] - presets[0]) & irb.MASK24
+    source = next(s for s in sources if any(abs(start - word) <= 2 for start in s.starts(len(words))))
+
+    for start in source.starts(len(words)):
+        if start < hidden:
+            continue
+        for n in range(start - 1, min(start + source.width, len(words))):
+            sos, valid, data = words[n]
+            words[n] = (sos, 0, data)
+
+    def require(core):
+        if not core.slots[19].valid:
+            raise irb.ModelError("slot_gap: slot 19 holds no track at the end")
+        misses = [e for e in core.events if e[1] == "miss" and e[2] == 19]
+        if misses:
+            raise irb.ModelError("slot_gap: slot 19 counts %d misses" % len(misses))
+
+    summary = [
+        "Slot gap: twelve 2,331-cell sweeps, cells 0 to 299 invalid, and the",
+        "%d interferers of the slots case with a PRI of 999 words, none of" % len(sources),
+        "which stops. From word %d on, every pulse of the interferer whose" % hidden,
+        "track is in slot 19 falls in invalid cells, from the cell before it to",
+        "its last cell. Each window of slot 19 then holds inactive cells followed",
+        "by active ones before it closes, so it is not observable, and the track",
+        "counts no miss and stays valid. The record of every slot is read back.",
+    ]
+    return Case("slot_gap", summary, words, position, config, plan,
+                timings=normal_timings(20.0 / CLK_NS), presets=presets, require=require)
+
+
 def case_bitmap_fill():
     # Short sweeps stop the clear of the next bitmap early, so the current
     # bitmap of the fourth sweep still holds the zeros of the memory fill in
@@ -833,7 +907,10 @@ def write_case(case, outputs, core, checks, preset, variants):
             f.write(line + "\n")
         f.write("Words: %d in %d sweeps.\n" % (len(case.words), sweeps))
         f.write("Sample period: %.2f ns.\n" % case.period_ns)
-        if preset is not None:
+        if preset is not None and case.lead_words:
+            f.write("TIME preset: 0x%06X (%d idle word read at this time, then the stream).\n"
+                    % (preset, case.lead_words))
+        elif preset is not None:
             f.write("TIME preset: 0x%06X (first stream word read at this time).\n" % preset)
             wrap = (1 << 24) - preset
             if wrap < len(case.words):
@@ -856,7 +933,8 @@ def write_case(case, outputs, core, checks, preset, variants):
 
 def main():
     builders = [case_workload, case_throughput, case_tracks, case_review_wide,
-                case_review_sparse, case_review_switch, case_spi, case_slots, case_bitmap_fill,
+                case_review_sparse, case_review_switch, case_spi, case_slots, case_slot_gap,
+                case_bitmap_fill,
                 case_long_pri, case_sweep_start, case_long_slot]
     if len(sys.argv) > 1:
         builders = [b for b in builders if b.__name__[5:] in sys.argv[1:]]

@@ -124,8 +124,8 @@ module irb_chip_tb;
   real   deadline_ns = 5.0e6;
   bit    bench_ready = 1'b0;
   int    test_number = 0;
-  string test_names [9] = '{"workload", "throughput", "tracks", "review", "spi", "jtag", "mbist",
-                            "mbist_fault", "resets"};
+  string test_names [10] = '{"workload", "throughput", "tracks", "review", "spi", "jtag", "mbist",
+                             "mbist_fault", "resets", "mbist_reset"};
 
   task automatic fail(input string text);
     errors++;
@@ -178,6 +178,8 @@ module irb_chip_tb;
   real rst_min_ns;
   bit  smp_run    = 1'b1;
   bit  smp_idle   = 1'b0;
+  bit  tck_run    = 1'b1;
+  bit  tck_idle   = 1'b0;
   longint clk_cycles = 0;
 
   initial begin
@@ -212,10 +214,17 @@ module irb_chip_tb;
     end
   end
 
+  // tck can be stopped low after a falling edge and restarted with a rising
+  // edge, which IEEE 1149.1 allows in every TAP state.
   initial begin
     tck = 1'b0;
     #(tck_period * 0.13);
     forever begin
+      if (!tck_run) begin
+        tck_idle = 1'b1;
+        wait (tck_run);
+        tck_idle = 1'b0;
+      end
       tck = 1'b1;
       #(tck_period / 2.0);
       tck = 1'b0;
@@ -608,6 +617,7 @@ module irb_chip_tb;
   real    first_match_ns;
   real    last_match_ns;
   real    stream_start_ns;
+  real    sos_out_ns;
 
   task automatic arm_checker();
     check_armed   = 1'b1;
@@ -620,8 +630,10 @@ module irb_chip_tb;
     logic [17:0] seen;
     seen = {vout_sos, vout_valid, vout_data};
     if (check_armed) begin
-      if (!check_aligned && vout_sos === 1'b1)
+      if (!check_aligned && vout_sos === 1'b1) begin
         check_aligned = 1'b1;
+        sos_out_ns    = $realtime;
+      end
       if (!check_aligned || check_index >= expect_count) begin
         if (seen !== 18'h0) begin
           fail($sformatf("vout word %s the stream: expected idle 0x00000, seen 0x%05h (sos,valid,data)",
@@ -783,6 +795,8 @@ module irb_chip_tb;
       fail({"case ", name, ": no output word with vout_sos was seen"});
     else if (check_index < expect_count)
       fail($sformatf("case %s: only %0d of %0d expected words reached vout", name, check_index, expect_count));
+    else
+      check_latency(name);
 
     wait_queue_empty();
     spi_read(REG_STATUS, drained_status);
@@ -795,6 +809,24 @@ module irb_chip_tb;
     check_from_case(name);
     after_mbist = 1'b0;
     start_sample_clock();
+  endtask
+
+  // Every input word appears at the output about ten sample clocks later,
+  // behind the four words that the output stage buffers before it starts
+  // (interface section 2, specification section 2.6). The first word of a
+  // case is sampled by the rising edge of smp_clk at stream_start_ns, and
+  // its output word on a falling edge of vout_clk. An output stage that
+  // starts on fewer buffered words brings it out two or more clocks early.
+  localparam real LATENCY_MIN = 10.5;
+  localparam real LATENCY_MAX = 12.5;
+
+  task automatic check_latency(input string name);
+    real latency;
+    latency = (sos_out_ns - stream_start_ns) / smp_period;
+    checks++;
+    if (latency < LATENCY_MIN - 0.25 || latency > LATENCY_MAX + 0.25)
+      fail($sformatf("case %s: the first word left vout %0.1f sample clocks after it entered, expected %0.1f to %0.1f",
+                     name, latency, LATENCY_MIN, LATENCY_MAX));
   endtask
 
   function automatic string case_or(input string fallback);
@@ -1607,6 +1639,66 @@ module irb_chip_tb;
   endtask
 
   // ==========================================================================
+  // test=mbist_reset
+  // ==========================================================================
+  // rst_n clears the MBIST result (interface section 6), and the TAP takes
+  // PASS and FAIL one tck cycle after its synchronized DONE rises (section
+  // 5.2). A run ends while tck is stopped in Run-Test/Idle, so the bench
+  // knows the tck edges on which the TAP sees DONE. rst_n falls after the
+  // second edge, when DONE is synchronized, and before the third, when the
+  // result is taken; the capture on the fourth edge still reads DONE set
+  // through the synchronizer, and PASS and FAIL must read the cleared result.
+  task automatic test_mbist_reset();
+    logic [13:0] result;
+    bit          out_bit;
+
+    allow_ns(1.5e6);
+    wait_init_done();
+    mbist_start();
+
+    // The TAP rests in Run-Test/Idle while the two March C- passes run,
+    // about 20,500 clk cycles
+    tck_run = 1'b0;
+    wait (tck_idle);
+    clk_wait(30000);
+
+    // Edge 1 stays in Run-Test/Idle, edge 2 goes to Select-DR-Scan, edge 3
+    // to Capture-DR, and edge 4 captures
+    tms     = 1'b0;
+    tdi     = 1'b0;
+    tck_run = 1'b1;
+    @(negedge tck);
+    tms = 1'b1;
+    @(negedge tck);
+    rst_n = 1'b0;
+    tms   = 1'b0;
+    @(negedge tck);
+    tap_move(1'b0);
+    for (int i = 0; i < 14; i++) begin
+      tap_step(i == 13, i < 2, out_bit);
+      result[i] = out_bit;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    rst_n = 1'b1;
+    checks++;
+    if (result[1:0] != 2'b11 || !result[MB_DONE])
+      fail($sformatf("MBIST capture two tck cycles after the run ended: expected MODE, START and DONE 1, seen 0x%04h on tdo",
+                     result));
+    else if (result[13:3] != 0)
+      fail($sformatf("MBIST capture after rst_n fell: PASS and FAIL must read the cleared result 0, seen 0x%04h on tdo",
+                     result));
+
+    // Once the synchronizer has seen DONE fall, the register reads 0
+    #(5.0e3);
+    mbist_access(1'b1, 1'b1, result);
+    checks++;
+    if (result[13:2] != 0)
+      fail($sformatf("MBIST after rst_n: DONE, PASS and FAIL must read 0, seen 0x%04h on tdo", result));
+    mbist_end();
+  endtask
+
+  // ==========================================================================
   // test=resets
   // ==========================================================================
   // Called as the reset ends: the SPI frame starts in the first clk cycle
@@ -1899,6 +1991,12 @@ module irb_chip_tb;
   initial begin
     wait (test_number == 9);
     test_resets();
+    finish_run();
+  end
+
+  initial begin
+    wait (test_number == 10);
+    test_mbist_reset();
     finish_run();
   end
 

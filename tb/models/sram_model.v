@@ -144,6 +144,37 @@ module sram_model #(
           $error("sram %m: access with DLY not tied to 1");
       end
 
+      // BIST clock rule
+      // Section 7.2 of the specification ties *_BIST_CLK to the same net as
+      // *_CLK, so the two rise together. Each falling edge of CLK compares
+      // the times of the last rising edges, which a skew of a net's branches
+      // moves by far less than 1 ns.
+      realtime clk_rise;
+      realtime bist_clk_rise;
+      reg      clk_rose;
+      reg      bist_clk_rose;
+
+      initial begin
+        clk_rose      = 1'b0;
+        bist_clk_rose = 1'b0;
+      end
+
+      always @(posedge clk[p]) begin
+        clk_rise = $realtime;
+        clk_rose = 1'b1;
+      end
+
+      always @(posedge bist_clk[p]) begin
+        bist_clk_rise = $realtime;
+        bist_clk_rose = 1'b1;
+      end
+
+      always @(negedge clk[p])
+        if (clk_rose && bist_clk_rose &&
+            (clk_rise - bist_clk_rise > 1.0 || bist_clk_rise - clk_rise > 1.0))
+          $error("sram %m: BIST_CLK rose %0.3f ns from CLK, the two are not one net",
+                 bist_clk_rise - clk_rise);
+
       // BIST_EN switching rule
       // The datasheet forbids any access one cycle either side of a BIST_EN
       // change and asks for MEN and BIST_MEN low then. A change that does not
