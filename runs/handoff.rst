@@ -219,3 +219,126 @@ written func SDC on the hand-off netlist and slow SPEF alone, and the
 cause of the difference was not traced, so its figure is no timing
 sign-off of the views. The pad table is the same file as before (same
 SHA-256), so the pinout section of the interface document is unchanged.
+
+7. Read-back against sign-off
+=============================
+
+The read-back of section 6 printed -0.163 ns of func setup slack at the
+slow corner, against +0.057 ns from sign-off on the same database. Its
+worst endpoint, ``u_core.u_assoc.gen_slot[4].u_slot.centre[27]_reg/D``
+from ``gen_slot[0].u_slot.claim_arrival[2]_reg``, was timed again with
+each input of the read-back exchanged in turn for sign-off's. The hand-off
+slow SPEF equals sign-off's slow SPEF apart from the date line, the clocks,
+uncertainty, derates, driving cells and loads of the written func SDC
+equal those of sign-off's effective SDC, and the netlist is written from
+the same database. The Liberty files differ. Sign-off reads the flow
+platform's ``sg13g2_stdcell`` files (revision 0.1.3, dated June 2025), the
+files that the flow closed the layout with, while the hand-off took the
+kit's ``libs.ref`` copy (revision 0.1.4, dated November 2025). The SRAM
+files that sign-off reads are the kit's, content for content, and the
+pads are the kit's in both.
+
+The same path with the two Liberty sets is compared below (slow corner,
+read-back views).
+
+===============================  ============  ============  ==========
+Item                             Kit 0.1.4     Flow 0.1.3    Difference
+===============================  ============  ============  ==========
+Launch clock at the start pin    4.6539 ns     4.6288 ns     +0.025 ns
+Data path, 40 stages             6.6234 ns     6.3886 ns     +0.235 ns
+Clock reconvergence pessimism    0.2420 ns     0.2294 ns     +0.013 ns
+Library setup time               0.3342 ns     0.3334 ns     +0.001 ns
+Slack                            -0.1634 ns    +0.1058 ns    -0.269 ns
+===============================  ============  ============  ==========
+
+No stage stands out. The nand3_1, nand3b_1 and xor2_1 stages are 11 to
+15 ps slower each in the later revision, and its pin capacitances are
+given as ranges, which add about 1 fF to some nets. With the sign-off
+Liberty set the read-back's worst func setup slack at the slow corner
+became +0.0566 ns, equal to sign-off's figure.
+
+The timing models had a second fault of their own. ``write_timing_model``
+sets the SDC's derates aside while it measures, so every arc lacked the
+5% on-chip variation that sign-off applies. Against the flat timing of the
+same paths, the models as written were short by up to 276 ps on the setup
+and hold values and 586 ps on the clock-to-output tables. For
+``spi_miso`` the flat comparison must also drop the port's
+``set_max_delay -ignore_clock_latency``, which leaves the launching clock's
+latency out of the arrival that the model's arc holds.
+
+7.1 Changes
+-----------
+
+- ``flow/corner_liberty.tcl`` gives every hand-off session the Liberty set
+  that sign-off reads, and ``scripts/clock_insertion.tcl`` uses it too.
+- ``flow/model_ocv.py`` writes into each model the setup and hold margins
+  measured with the derates in force in the model's session, and scales
+  the clock-to-output tables and the insertion delays by the derates.
+- A timing model of the shift mode is written for each corner, for the
+  scan ports.
+- ``flow/handoff_timing.tcl`` times every mode at every corner on the
+  written views, and the port paths of each model flat, in one OpenSTA
+  session each. ``flow/handoff_compare.py`` holds the slacks to the
+  sign-off report of the same database (checked by SHA-256) and the models
+  to the flat timing, within 10 ps (integration notes, section 2.3).
+- ``irb_chip_clocks.csv`` gives the insertion delay and skew of each clock
+  in each mode at each corner.
+
+7.2 Result on the release 1.1 layout
+------------------------------------
+
+The changed ``make -f flow/handoff.mk handoff FLOW_VARIANT=chip`` ran on
+the final database of release 1.1 (``6_final.odb``, SHA-256 bf7dfaf8...)
+with the sign-off report of that build, from a scratch copy of the working
+tree that was then committed as the scripts above. The read-back passed:
+
+.. code-block:: text
+
+   handoff_check: PASS 6 models, netlist, SPEF and 5 modes
+   handoff_compare: 30 slacks against sign-off, 876 model arcs against flat timing, worst model difference 0.01 ps checks, 0.01 ps outputs
+   handoff_compare: PASS within 10 ps
+
+Each of the 30 slacks equalled sign-off's to 0.1 ps. Those of the slow
+corner are given below, and the other corners are in the run's
+``check.log``.
+
+=========  ===========  ===========
+Mode       Setup        Hold
+=========  ===========  ===========
+func       +0.0566 ns   +0.0810 ns
+shift      +1.4650 ns   +0.0746 ns
+capture    +1.4650 ns   +0.0810 ns
+mbist      +0.0566 ns   +0.0810 ns
+jtag       +0.0566 ns   +0.0810 ns
+=========  ===========  ===========
+
+The clock table equalled the one measured with sign-off's own SPEF files.
+The 15 clock sessions took 6 min 46 s with one session at a time.
+
+7.3 Checks seen to fail
+-----------------------
+
+Each check was run once on a bad input: the fast SPEF read as the slow
+one, the func model as ``write_timing_model`` writes it (the forwarded
+clock arc added), and the report of the release 1.0 layout.
+
+.. code-block:: text
+
+   handoff_compare: FAIL setup slack of func at slow_1p08V_125C: hand-off 0.5555 ns, sign-off 0.0566 ns
+   handoff_compare: FAIL hold slack of func at slow_1p08V_125C: hand-off 0.0298 ns, sign-off 0.0810 ns
+   handoff_compare: FAIL irb_chip_slow_1p08V_125C: rst_n clk ^ setup rise model -1.6659 ns, flat -1.5013 ns
+   handoff_compare: FAIL 342 differences over 10 ps or missing
+   handoff_compare: FAIL sign-off report /var/cache/irb_release/signoff/irb_chip/report.json is of another database (build/flow/results/ihp-sg13g2/irb_chip/chip/6_final.odb None, hand-off bf7dfaf8...)
+
+Each exited with status 1.
+
+7.4 Not checked
+---------------
+
+The comparison of the models takes each path's data delay, capture
+latency and library check from the flat session, the same form in which
+the model writer and ``flow/model_ocv.py`` take them, so it checks the
+written models against a fresh reading of the views and not the form
+itself. The models are still read only by OpenSTA. The kit's later
+standard cell revision was not closed against, and its effect on the
+other paths was not measured beyond the worst func path.
