@@ -266,7 +266,7 @@ E11    The MBIST mode bit and start level pass     The crossing check finds the 
 E12    As for E8.                                  As for E11.
 E13    The MBIST status is read in ``tck`` only    The crossing check finds the status qualified by the done
        after a synchronized done flag, so it is    flag (11 crossings). ``test=mbist`` requires PASS and FAIL
-       stable when captured.                       to read zero until DONE, and ``test=mbist_reset`` captures
+       stable when captured.                       to read zero until DONE, and ``test=resets`` captures
                                                    the register while the TAP synchronizes DONE. The gate-level MBIST
                                                    runs read the result through ``tdo`` with slow-corner delays.
 E14    Data held stable has no hold relation.      As for E13.

@@ -46,10 +46,10 @@ from the sign-off tool's ``mutated.v`` and run with ``+signoff_mutant=N``,
 and then in the confirming sign-off run of section 5. The lines that the
 failing runs printed are given below.
 
-2.1 Mutant 4: test=mbist_reset
-------------------------------
+2.1 Mutant 4: MBIST result and rst_n
+------------------------------------
 
-This is a new run, now also in ``BENCH_RUNS`` of ``tb/bench.mk``. ``rst_n``
+This is a new part at the end of ``test=resets``. ``rst_n``
 clears the MBIST result (interface section 6), and the TAP takes PASS and
 FAIL one ``tck`` cycle after its synchronized DONE rises (section 5.2). The
 run ends an MBIST run while ``tck`` is stopped in Run-Test/Idle, restarts
@@ -122,7 +122,8 @@ stay valid. Each window of slot 19 then holds inactive cells followed by
 active ones before it closes. The design counts no miss and keeps the track.
 The mutant counts misses there, and its output and records differ from word
 24,203 on. The case runs as
-``test=tracks,case=slot_gap`` in about 2.3 s. A first version that made
+the third case of ``test=tracks,case=tracks:slots:slot_gap`` and adds about
+2.3 s to that run. A first version that made
 three cells after the pulse invalid as well passed on the mutant, because the
 close then fell on an invalid word too.
 
@@ -207,30 +208,47 @@ Mutant  Reason
 5. After
 ========
 
-The confirming run was ``signoff run signoff/irb_chip.toml --only
-bench,mutants --out /var/cache/mut_work/signoff2 -j 4`` on commit b85abda
-with the working tree. Both checks passed, the bench with 19 of 19 items in
-56 s and the mutants with 2 of 2 in 452 s. The 50 mutants drawn are the same
-as in the release run, number for number. The figures are given below.
+The runs of the first try added two bench runs, ``test=mbist_reset`` and
+``test=tracks,case=slot_gap``, and a rehearsal of the CI run then failed
+the sign-off command's design check, which allows at most 12 runs:
 
-========  =================  =================  =================  ==================
-Draw      Release 1.1        First round        Second round       Survivors
-========  =================  =================  =================  ==================
-all       26 of 30 caught    28 of 30 caught    28 of 30 caught    11, 28
-control   15 of 20 caught    16 of 20 caught    18 of 20 caught    102, 109
-========  =================  =================  =================  ==================
+.. code-block:: text
 
-The tool credits mutant 94 to ``test=tracks,case=tracks_slots`` and mutant 97
-to ``test=tracks,case=slot_gap``, with the lines of section 2. Every mutant
-caught before is still caught. The tool reports survivors 11 and 102 as well,
-because it does not read the proofs of section 3.
+   FAIL  design       13 of 14 items passed, 2 s
+           fail bench/runs: 14 runs (at most 12)
+
+The MBIST reset check therefore became the last part of ``test=resets``,
+and the slot gap case the third case of
+``test=tracks,case=tracks:slots:slot_gap``, which pulses ``rst_n`` between
+its cases. The confirming run was ``signoff run signoff/irb_chip.toml
+--only lock,design,bench,coverage,mutants,gatesim -j 12 -D variant=chip``
+on the working tree that became the release 1.2 commit, with the final
+database of release 1.1 for the gate-level runs. Design (12 runs), bench
+(17 of 17 items), coverage, gatesim (24 of 24 items) and mutants passed,
+and the bench figures equal those of release 1.1 (``bench_stream_start_ns``
+52,920, ``bench_stream_end_ns`` 1,108,900, ``bench_cycles_per_sample``
+1.9999). The 50 mutants drawn are the same as in the release 1.1 run,
+number for number. The figures are given below.
+
+========  =================  =================  ==================
+Draw      Release 1.1        After              Survivors
+========  =================  =================  ==================
+all       26 of 30 caught    28 of 30 caught    11, 28
+control   15 of 20 caught    18 of 20 caught    102, 109
+========  =================  =================  ==================
+
+The tool credits mutant 4 to ``test=resets,case=throughput``, mutant 9 to
+the first run that reaches the BIST clock check, and mutants 94 and 97 to
+``test=tracks,case=tracks_slots_slot_gap``. Every mutant caught before is
+still caught. The tool reports survivors 11 and 102 as well, because it
+does not read the proofs of section 3.
 
 6. Bench time
 =============
 
-The bench target now holds all 14 runs of ``design.json``. On the working
-tree they took 29.9 s and 33.5 s one after another in two runs on a shared
-machine, of which ``test=tracks,case=slot_gap`` took 2.2 to 2.4 s and
-``test=mbist_reset`` 0.5 to 0.6 s. The sign-off run reported
-``rtl_simulation_s`` of 30.2 s, against 31.5 s in the first round's run, so
-the total stays below the 40 s of ``design.json``.
+The bench holds 12 runs. In the confirming run the sign-off command
+reported ``rtl_simulation_s`` of 39.9 s with twelve jobs sharing the
+machine, against 27.6 s in the sign-off run of release 1.1. On a quieter
+machine the runs took 29.9 s and 33.5 s in the first try, of which the
+slot gap case took 2.2 to 2.4 s and the MBIST reset check 0.5 to 0.6 s.
+The runs keep close to the 40 s that ``design.json`` gives them.

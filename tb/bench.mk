@@ -28,8 +28,7 @@ BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB)
 BENCH_PERIOD_NS ?= 8.51
 BENCH_RUNS      := test=workload \
                    test=throughput \
-                   test=tracks,case=tracks:slots \
-                   test=tracks,case=slot_gap \
+                   test=tracks,case=tracks:slots:slot_gap \
                    test=review,case=review_wide:sweep_start \
                    test=review,case=review_sparse:long_pri \
                    test=review,case=review_switch:long_slot \
@@ -38,8 +37,7 @@ BENCH_RUNS      := test=workload \
                    test=mbist,case=bitmap_fill:throughput \
                    test=mbist_fault,mem_fault=all,mem_fault_addr=511,mem_fault_bit=31,mem_fault_value=0 \
                    test=mbist_fault,mem_fault=u_pred.u_bitmap_mem,mem_fault_port=0,mem_fault_addr=200 \
-                   test=resets,case=throughput,verilator+rand+reset+2 \
-                   test=mbist_reset,verilator+rand+reset+2
+                   test=resets,case=throughput,verilator+rand+reset+2
 BENCH_ONLY      ?= $(BENCH_RUNS)
 
 # ---------------------------------------------------------------------------

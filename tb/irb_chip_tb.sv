@@ -124,8 +124,8 @@ module irb_chip_tb;
   real   deadline_ns = 5.0e6;
   bit    bench_ready = 1'b0;
   int    test_number = 0;
-  string test_names [10] = '{"workload", "throughput", "tracks", "review", "spi", "jtag", "mbist",
-                             "mbist_fault", "resets", "mbist_reset"};
+  string test_names [9] = '{"workload", "throughput", "tracks", "review", "spi", "jtag", "mbist",
+                            "mbist_fault", "resets"};
 
   task automatic fail(input string text);
     errors++;
@@ -1639,7 +1639,7 @@ module irb_chip_tb;
   endtask
 
   // ==========================================================================
-  // test=mbist_reset
+  // test=resets, MBIST result
   // ==========================================================================
   // rst_n clears the MBIST result (interface section 6), and the TAP takes
   // PASS and FAIL one tck cycle after its synchronized DONE rises (section
@@ -1991,11 +1991,6 @@ module irb_chip_tb;
   initial begin
     wait (test_number == 9);
     test_resets();
-    finish_run();
-  end
-
-  initial begin
-    wait (test_number == 10);
     test_mbist_reset();
     finish_run();
   end
