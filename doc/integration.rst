@@ -451,7 +451,8 @@ is sampled on the rising edge of ``smp_clk`` with an input delay of 0 to
 
 The insertion delay of each clock and its skew to its registers are given
 below for the func mode. They were measured by ``scripts/clock_insertion.tcl``
-on the final database of release 1.1 with the hand-off SPEF, without
+on the final database of release 1.2 (that of release 1.1) with the
+hand-off SPEF in ``make handoff`` of commit 9dd6dcb, without
 derates, as the late arrival at each register's active clock edge (the
 opening edge of a latch). The skew is the greatest less the least latency
 over the clock's registers, and the SRAM clock pins are given apart. The
@@ -582,7 +583,9 @@ and the memory fill follows. The SPI port keeps working during MBIST, and
 10. Open items
 ==============
 
-The layout of release 1.1 passed the sign-off command's whole run, and the
+The layout of release 1.2, which ``make signoff`` built from a clean
+checkout of commit 9dd6dcb and which equals the final database of release
+1.1, passed the sign-off command's whole run and its release run, and the
 project's pending list is empty. The hand-off views of section 2 time as
 signed off (section 2.3). What stays open or unchecked is listed below.
 

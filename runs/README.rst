@@ -56,7 +56,9 @@ the ECO rounds were built again on the same detailed routes): the route
 and ECO rows are the extracted slack that the first and the last ECO
 round read on the flow's constraints, and the sign-off row is ``make
 signoff-checks`` on that build. The row of commit dd2a1d2 is the release
-run of release 1.1 on the same database. Cell area counts
+run of release 1.1 on the same database. The rows of commit 9dd6dcb are
+``make signoff`` from a clean checkout of that one commit, which rebuilt
+the same final database, and the release run of release 1.2 on it. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
 below each run give the detail.
@@ -127,4 +129,6 @@ e5f7705   24       route         -2.550    -137.03    n/a       0         0     
 e5f7705   24       ECO           -0.350    -2.86      n/a       n/a       0      n/a          ``eco_estimates.rst``
 7299988   24       sign-off      +0.057    0          +0.046    0         0      777,414      ``signoff_chip.rst``
 dd2a1d2   24       release       +0.057    0          +0.046    0         0      777,414      ``release_1_1.rst``
+9dd6dcb   24       sign-off      +0.057    0          +0.046    0         0      777,414      ``release_1_2.rst``
+9dd6dcb   24       release       +0.057    0          +0.046    0         0      777,414      ``release_1_2.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

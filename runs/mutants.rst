@@ -237,6 +237,9 @@ all       26 of 30 caught    28 of 30 caught    11, 28
 control   15 of 20 caught    18 of 20 caught    102, 109
 ========  =================  =================  ==================
 
+Coverage is unchanged at 100% of lines (1,277 of 1,277) and 99.172% of
+branches (599 of 604), before and after.
+
 The tool credits mutant 4 to ``test=resets,case=throughput``, mutant 9 to
 the first run that reaches the BIST clock check, and mutants 94 and 97 to
 ``test=tracks,case=tracks_slots_slot_gap``. Every mutant caught before is

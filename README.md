@@ -11,9 +11,9 @@ a 117.5 MHz core clock, an SPI register port, full scan, MBIST and a JTAG TAP.
 
 <img src="doc/images/irb_chip_routed.png" width="360" alt="Routed irb_chip">
 
-The picture shows the routed chip of flow variant `chip` from `make
-signoff` on a clean checkout (commit 237106e brought to 7299988, `make
-doc-image`): the six history SRAMs in rows along the north and south
+The picture shows the routed chip of flow variant `chip` (`make
+doc-image` on the build of release 1.1, whose final database equals that
+of release 1.2 by SHA-1): the six history SRAMs in rows along the north and south
 edges, the descriptor, bitmap and record memories against them, the
 histogram memory in the east band, the logic in the middle band and the
 process-monitor keep-out at the southeast corner.
@@ -22,30 +22,37 @@ global route on the same layout.
 
 ## Status
 
-Release 1.1 (commit dd2a1d2, run record *Release 1.1 from a clean
-checkout*) is signed off: its release run gave SIGNOFF PASS (31 checks
-passed; frozen, rebuilt and levels not applicable) on the layout of the picture,
-with the release bars and nothing open.
+Release 1.2 (commit 9dd6dcb, run record *Release 1.2 from a clean
+checkout*) is signed off. `make signoff` ran from a clean checkout of that
+commit with an empty `build/`, and the checkout was not changed while it
+ran. It rebuilt the layout of release 1.1 (the same detailed routes and
+final database) and its whole run of the sign-off command gave SIGNOFF
+PASS (30 checks passed; frozen, rebuilt, levels and record not
+applicable). The release run on that build gave SIGNOFF PASS (31 checks
+passed, record 20 of 20 within bounds) with the release bars and nothing open, and `make handoff` on it wrote views whose
+read-back times every mode at every corner within 0.1 ps of the sign-off
+figures. Release 1.2 changes no RTL, constraint or flow stage up to the
+final database. It adds bench tests for five of the nine mutant survivors
+of release 1.1 and proofs for two more, and hand-off views that time as
+signed off. The pending list is empty.
 
-The figures below come from `make signoff`, whose whole run of the
-sign-off command also gave SIGNOFF PASS (30 checks passed; frozen,
-rebuilt, levels and record not applicable), on the layout that it built
-from a clean checkout with an empty
-`build/` (run record *make signoff from a clean checkout, flow variant
-chip*, section 5). Commit 237106e was cloned and built, and the checkout
-was brought to commit e5f7705 during the global route, before any stage
-that reads the changed files. After the first checks found a TopMetal1
-short that the router's own count had missed, the checkout was brought to
-commit 7299988, which rebuilt the two ECO rounds and everything after them
-from the same detailed routes, and the checks ran on that commit. The
-pending list is empty, and nothing is open.
+Open, and listed with their reasons: the bench misses two mutants (a
+stuck bit of a slot's `claim_error` complement and a stuck `drop` term of
+a slot's `valid`, run record *Bench checks for the surviving mutants*).
+The ECO rounds timed shift hold on parasitics written before their clock
+slew repair, and a shift hold delay cell of 0.633 ns sits on a functional
+D pin for 3 ps of hold (run record *Stale parasitics in the ECO rounds*).
+Both fixes wait for the next layout change. The kit's later standard cell
+Liberty (revision 0.1.4) gives -0.163 ns at the slow corner on this
+layout, while sign-off and the flow read the platform's revision 0.1.3.
 
 The RTL is frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
 sign-off goals in `signoff/irb_chip.toml`.
 
 The targets of the specification against the measured results are given
-below. "Sign-off run" is the sign-off command's whole run in `make
+below, from `make signoff` on the clean checkout of commit 9dd6dcb.
+"Sign-off run" is the sign-off command's whole run in `make
 signoff-checks` on that build, and "own checks" and "MBIST power" are the
 other two parts of that target, on the same build.
 
@@ -59,7 +66,7 @@ other two parts of that target, on the same build.
 | Detailed route | no violation | routing passes (0 violations, opens and shorts); antenna passes (0 nets) | sign-off run |
 | Throughput | at most 2.0 core cycles a sample | 1.9999 | sign-off run |
 | Latency, FIFO read to FIFO write | at most 10 core cycles | 5 on the final netlist (105 reads) | own checks |
-| Bench, coverage, mutants | pass; 90% lines and branches | bench 17 of 17 and the gate-level runs pass; coverage 100% of lines and 99.2% of branches; mutants 26 of 30 and 15 of 20 caught (the survivors, such as `u_core.u_mbist.pass` without reset, are listed in the run record *Release 1.1 from a clean checkout*) | sign-off run |
+| Bench, coverage, mutants | pass; 90% lines and branches | bench 17 of 17 items (12 runs) and the gate-level runs pass; coverage 100% of lines and 99.2% of branches; mutants 28 of 30 and 18 of 20 caught, two of the four survivors proved equivalent by `make proofs` (run record *Bench checks for the surviving mutants*) | sign-off run |
 | Utilization | 53% in a square die | 52.94% on the final layout (cells 777,414 um2) | own checks |
 | Cells | about 31,000 | 37,410 logic cells at `N_SLOTS` 24 (`runs/slots.rst`) | `make synth` |
 | Scan shift | 8 chains within 2 flip-flops, lockup latches | 7 chains of 620 and 1 of 621 flip-flops; the shift simulation passes through all chains (877 cycles) on the final netlist | own checks |
@@ -74,11 +81,14 @@ What the checks leave out is written in the run record: the SRAMs and pads
 are black boxes to DRC and LVS, the antenna check has no gate area for the
 pad inputs and bond pads, the static drop leaves out the pads' own current,
 and the kit's RC rules are nominal only, so the slow and fast corners
-scale every capacitance by 1.12 and 0.88. The mutant survivors stand as
+scale every capacitance by 1.12 and 0.88. Two mutant survivors stand as
 listed misses of the bench.
 
 The run records under `runs/` give the detail of each figure:
-`runs/signoff_chip.rst` for the build of these figures,
+`runs/release_1_2.rst` for the build of these figures and its release,
+`runs/mutants.rst` for the mutant tests and proofs,
+`runs/eco_spef.rst` for the ECO rounds' stale parasitics,
+`runs/signoff_chip.rst` for the builds up to release 1.1,
 `runs/eco_estimates.rst` for the ECO's estimate scaling and weak-driver
 buffers, `runs/eco_leftovers.rst` for the ECO's antenna, marker and load changes,
 `runs/clock_buffers.rst` for the clock tree buffer size,
@@ -99,7 +109,9 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs the design off. It also needs OpenROAD-flow-scripts
 (`FLOW_HOME`, default `/opt/orfs/flow`) with OpenROAD and Yosys, the IHP
 SG13G2 kit (`PDK_ROOT`, default `/opt/pdk`), Verilator, Icarus Verilog 13
-(for the own netlist checks), KLayout, ImageMagick's `convert` and Python 3.
+(for the own netlist checks), KLayout, ImageMagick's `convert`, Python 3,
+and SymbiYosys with `yosys-abc` for `make proofs`. The hand-off read-back
+uses OpenSTA (`sta`).
 
 ## Test
 
@@ -129,14 +141,16 @@ database.
 | `make release` | the sign-off command's release run on the same database, after `make signoff` |
 | `make power-mbist` | power and static drop of the concurrent MBIST load |
 | `make own-checks` | scan shift and scan capture simulations, four-state reset check, latency, TM2.bR spacing, floorplan and utilization, and the MBIST runs with slow-corner delays, on the final database |
-| `make handoff` | hand-off views of the final database under `build/handoff/`, with a listing |
+| `make handoff` | hand-off views of the final database under `build/handoff/`, read back against the sign-off report of the same database, with a listing |
+| `make proofs` | the equivalence proofs of two mutants, each with a run that must fail |
 | `make pinout` | the pad table of the interface document, from the final database |
 | `make cases` | regenerates the bench cases from the reference model |
 | `make bench` | builds and runs the chip bench in Verilator |
 | `make route-images`, `make doc-image` | pictures of the routed chip and its congestion, and their small copies |
 
 Build results go to `build/`, which may be a link to a cache folder. The
-flow variant is `chip` (`FLOW_VARIANT`). Release 1.1 was built as
+flow variant is `chip` (`FLOW_VARIANT`). Release 1.2 was built as variant
+`chip` from commit 9dd6dcb. Release 1.1 was built as
 variant `chip` by the flow of commit 7299988. Release 1.0 was built as
 variant `closecr` by the flow of commit 5ac3e7c.
 
