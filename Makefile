@@ -7,6 +7,9 @@ export PDK_ROOT  ?= /opt/pdk
 
 SIGNOFF_CONFIG = signoff/irb_chip.toml
 
+# Standard cell Liberty of every corner, the flow's one setting
+include flow/liberty.mk
+
 .DEFAULT_GOAL := place
 
 # ===========================================================================
@@ -22,7 +25,7 @@ include tb/bench.mk
 # own checks, and the constraints judged early on the placed database.
 .PHONY: ci ci-function ci-early
 
-ci: ci-function ci-flow ci-early
+ci: liberty-check ci-function ci-flow ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -113,7 +116,14 @@ TIMED_CORNERS = slow fast
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
-synth:
+# The sign-off configuration must name the standard cell Liberty that
+# flow/liberty.mk sets, at every corner
+.PHONY: liberty-check
+
+liberty-check:
+	python3 scripts/check_liberty.py
+
+synth: liberty-check
 	$(ORFS) synth
 	@cat $(FLOW_REPORTS)/synth_cells.txt
 
@@ -275,7 +285,7 @@ OWN_STAGE  ?= 6_final
 OWN_ODB    ?= $(FLOW_RESULTS)/$(OWN_STAGE).odb
 OWN_OUT     = build/own_checks/$(OWN_STAGE)
 OWN_ROAD    = openroad -python -exit -no_init -threads 1
-OWN_CHECKS  = scan_shift scan_capture reset_x latency tm2_spacing floorplan mbist_gate
+OWN_CHECKS  = scan_shift scan_capture reset_x latency tm2_spacing floorplan spares mbist_gate
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -310,6 +320,10 @@ own-latency: $(OWN_ODB)
 
 own-tm2_spacing: $(OWN_ODB)
 	$(OWN_ROAD) scripts/check_tm2_spacing.py --odb $<
+
+# Spare cell list for the integration notes, with its ties and placement
+own-spares: $(OWN_ODB)
+	$(OWN_ROAD) scripts/spare_cells.py --odb $< --csv $(OWN_OUT)/spare_cells.csv
 
 # Utilization, pads, macros, layers and chains; vars.sh is read as it
 # stands, so that no flow file is rebuilt here

@@ -61,6 +61,31 @@ proc driver_cell { iterm } {
   return ""
 }
 
+# A spare flop of flow/spare_cells.tcl is left unclocked, with its clock
+# pin on a tie-low cell of its own group
+proc tied_spare_clock { name } {
+  if { ![regexp {^(spare_\d+_)flop_\d+/CLK$} $name -> group] } {
+    return 0
+  }
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    return 0
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net eq "NULL" || [llength [$net getBTerms]] } {
+    return 0
+  }
+  set drivers {}
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      lappend drivers [$other getInst]
+    }
+  }
+  set driver [lindex $drivers 0]
+  return [expr { [llength $drivers] == 1 && [string match ${group}tie_lo_* [$driver getName]]
+                 && [[$driver getMaster] getName] eq "sg13g2_tielo" }]
+}
+
 # A forwarded clock's port is its clock's source, not an endpoint. Scan
 # inputs that nothing drives wait for the chain stitcher.
 set sources {}
@@ -74,6 +99,7 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set setup_log [utl::teeStringEnd]
 set unstitched 0
 set chain_heads 0
+set spare_clocks 0
 set heading ""
 foreach line [split $setup_log "\n"] {
   if { [regexp {^Warning: (.*)$} $line -> heading] } {
@@ -99,7 +125,14 @@ foreach line [split $setup_log "\n"] {
       }
     }
   }
+  if { [tied_spare_clock $name] } {
+    incr spare_clocks
+    continue
+  }
   fail "[file tail $sdc_file]: $heading $name"
+}
+if { $spare_clocks } {
+  puts "[file tail $sdc_file]: $spare_clocks spare flop clock pins tied low"
 }
 if { $chain_heads } {
   puts "[file tail $sdc_file]: $chain_heads chain heads behind disabled scan-in buffers"

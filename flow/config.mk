@@ -20,22 +20,24 @@ export IRB_CONSTRAINTS = $(IRB_ROOT)/constraints
 # Libraries
 # ---------------------------------------------------------------------------
 IRB_SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+IRB_IO_LIB_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 IRB_SRAM_CELLS  = RM_IHPSG13_1P_512x32_c2_bm_bist \
                   RM_IHPSG13_1P_256x48_c2_bm_bist \
                   RM_IHPSG13_1P_64x64_c2_bm_bist \
                   RM_IHPSG13_1P_256x16_c2_bm_bist \
                   RM_IHPSG13_2P_256x16_c2_bm_bist
 IRB_PLATFORM    = $(FLOW_HOME)/platforms/ihp-sg13g2
+include $(IRB_FLOW)/liberty.mk
 
 export ADDITIONAL_LEFS = $(foreach cell,$(IRB_SRAM_CELLS),$(IRB_SRAM_DIR)/lef/$(cell).lef)
 export ADDITIONAL_GDS  = $(foreach cell,$(IRB_SRAM_CELLS),$(IRB_SRAM_DIR)/gds/$(cell).gds)
 
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(IRB_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(IRB_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+export SLOW_LIB_FILES = $(IRB_STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(IRB_IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                         $(foreach cell,$(IRB_SRAM_CELLS),$(IRB_SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(IRB_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(IRB_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+export FAST_LIB_FILES = $(IRB_STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(IRB_IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                         $(foreach cell,$(IRB_SRAM_CELLS),$(IRB_SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
@@ -184,23 +186,25 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Hooks and sourced constraint files that ORFS does not list itself
 IRB_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(IRB_RESULTS)/clock_period.txt: $(wildcard $(IRB_CONSTRAINTS)/irb_chip_*.sdc)
-$(IRB_RESULTS)/1_2_yosys.v: $(IRB_FLOW)/synth.tcl
+$(IRB_RESULTS)/1_2_yosys.v: $(IRB_FLOW)/synth.tcl $(IRB_FLOW)/liberty.mk
 $(IRB_RESULTS)/2_1_floorplan.odb: $(IRB_FLOW)/keep_test_cells.tcl $(IRB_FLOW)/scan_swap.tcl
 $(IRB_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
-$(IRB_RESULTS)/3_3_place_gp.odb: $(IRB_FLOW)/scan_stitch.tcl $(IRB_FLOW)/connect_supplies.tcl
+$(IRB_RESULTS)/3_3_place_gp.odb: $(IRB_FLOW)/scan_stitch.tcl $(IRB_FLOW)/connect_supplies.tcl \
+                                $(IRB_FLOW)/spare_cells.tcl
 $(IRB_RESULTS)/3_4_place_resized.odb: $(IRB_FLOW)/repair_placed.tcl $(IRB_FLOW)/rebuffer_strings.tcl
 $(IRB_RESULTS)/3_5_place_dp.odb: $(IRB_FLOW)/repair_detailed.tcl $(IRB_FLOW)/layer_rc.tcl
-$(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/repair_clocked.tcl $(IRB_FLOW)/balance_outputs.tcl \
+$(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/repair_clocked.tcl $(IRB_FLOW)/balance_outputs.tcl \
                              $(IRB_FLOW)/balance_clock_latency.tcl \
                              $(IRB_FLOW)/repair_clock_slew.tcl $(IRB_FLOW)/layer_rc.tcl \
                              $(IRB_FLOW)/split_clock_fanout.tcl $(IRB_FLOW)/shift_hold.tcl \
                              $(IRB_FLOW)/shift_hold_report.tcl $(IRB_CONSTRAINTS)/irb_chip_flow.sdc
-$(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_supplies.tcl \
+$(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_supplies.tcl \
                              $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl \
                              $(IRB_FLOW)/strap_keepaway.tcl \
                              $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl
 $(IRB_RESULTS)/5_2_route.odb: $(IRB_FLOW)/route_clock_rules.tcl
-$(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_rounds.tcl $(IRB_FLOW)/repair_routed.tcl \
+$(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/spef_check.tcl \
+                                 $(IRB_FLOW)/repair_rounds.tcl $(IRB_FLOW)/repair_routed.tcl \
                                  $(IRB_FLOW)/wire_scale.tcl $(IRB_FLOW)/weak_drivers.tcl \
                                  $(IRB_FLOW)/rebuffer_strings.tcl $(IRB_FLOW)/eco_leftovers.tcl \
                                  $(IRB_FLOW)/repair_detours.tcl \
@@ -209,7 +213,8 @@ $(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/repair_rounds.tcl $(IRB_FLOW)/repai
                                  $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl \
                                  $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl \
                                  $(IRB_FLOW)/strap_keepaway.tcl
-$(IRB_RESULTS)/6_1_fill.odb: $(IRB_FLOW)/repair_filled.tcl $(IRB_FLOW)/repair_routed.tcl \
+$(IRB_RESULTS)/6_1_fill.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/spef_check.tcl \
+                             $(IRB_FLOW)/repair_filled.tcl $(IRB_FLOW)/repair_routed.tcl \
                              $(IRB_FLOW)/wire_scale.tcl $(IRB_FLOW)/weak_drivers.tcl \
                              $(IRB_FLOW)/rebuffer_strings.tcl $(IRB_FLOW)/eco_leftovers.tcl \
                              $(IRB_FLOW)/repair_detours.tcl $(IRB_FLOW)/shift_hold.tcl \

@@ -3,10 +3,10 @@
 # ---------------------------------------------------------------------------
 
 # Liberty by corner, the files that sign-off reads. The standard cells come
-# from the flow's platform (revision 0.1.3), since the kit's own copy
-# (0.1.4) times the worst func path 0.22 ns slower than the layout was
-# closed and signed off with. Pads and SRAMs come from the kit, whose SRAMs
-# have no fast view at -40 C, so the -55 C one stands in.
+# from the folder that flow/liberty.mk sets (IRB_STDCELL_LIB_DIR, the kit's
+# revision 0.1.4), which the Makefile exports. Pads and SRAMs come from
+# the kit, whose SRAMs have no fast view at -40 C, so the -55 C one stands
+# in.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner_views {
   slow_1p08V_125C {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
@@ -21,7 +21,10 @@ proc read_corner { corner } {
     error "no Liberty set for corner $corner"
   }
   lassign [dict get $corner_views $corner] cells pads srams
-  set files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib \
+  if { ![info exists ::env(IRB_STDCELL_LIB_DIR)] } {
+    error "IRB_STDCELL_LIB_DIR is not set (flow/liberty.mk)"
+  }
+  set files [list $::env(IRB_STDCELL_LIB_DIR)/sg13g2_stdcell_$cells.lib \
                   $kit/sg13g2_io/lib/sg13g2_io_$pads.lib]
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -28,7 +28,8 @@ endif
 HANDOFF_ROAD   = openroad -exit -no_init -threads 4
 HANDOFF_PYROAD = openroad -python -exit -no_init -threads 4
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
-HANDOFF_ENV    = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) IRB_HANDOFF_ODB=$(HANDOFF_ODB) \
+HANDOFF_ENV    = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) IRB_STDCELL_LIB_DIR=$(IRB_STDCELL_LIB_DIR) \
+                 IRB_HANDOFF_ODB=$(HANDOFF_ODB) \
                  IRB_HANDOFF_DIR=$(HANDOFF_DIR) IRB_HANDOFF_WORK=$(HANDOFF_WORK)
 
 # Timing models: the func mode as irb_chip_CORNER, the shift mode for the
@@ -127,7 +128,7 @@ $(HANDOFF_DIR)/irb_chip_clocks.csv: $(HANDOFF_ODB) $(addprefix $(HANDOFF_DIR)/,$
 	@mkdir -p $(HANDOFF_WORK)
 	rm -f $@.part
 	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
-	  PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) IRB_CLOCK_ODB=$(HANDOFF_ODB) \
+	  PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) IRB_STDCELL_LIB_DIR=$(IRB_STDCELL_LIB_DIR) IRB_CLOCK_ODB=$(HANDOFF_ODB) \
 	    IRB_CLOCK_MODE=$$mode IRB_CLOCK_CORNER=$$corner IRB_CLOCK_SPEF=$(HANDOFF_DIR)/irb_chip_$$corner.spef \
 	    IRB_CLOCK_TABLE=$@.part IRB_CONSTRAINTS=constraints \
 	    $(HANDOFF_ROAD) scripts/clock_insertion.tcl > $(HANDOFF_WORK)/clocks_$${mode}_$$corner.log 2>&1 \

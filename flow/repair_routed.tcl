@@ -3,16 +3,22 @@
 # ---------------------------------------------------------------------------
 
 # Parasitics
-# The routed database is extracted in a session of its own. Estimates from
-# placement come first, so that the nets that the repair changes are
-# estimated from their Steiner trees: a session read from the routed
-# database has no global routes to build them from (RSZ-0074). Their
-# wire capacitance at the slow corner is scaled to what the extraction
-# shows against the estimate (flow/wire_scale.tcl).
+# The routed database is extracted in a session of its own, and the SPEF is
+# read back onto that database in another, which stops the round on any
+# pin that the SPEF names off its net (flow/stale_parasitics.tcl).
+# Estimates from placement come first, so that the nets that the repair
+# changes are estimated from their Steiner trees: a session read from the
+# routed database has no global routes to build them from (RSZ-0074).
+# Their wire capacitance at the slow corner is scaled to what the
+# extraction shows against the estimate (flow/wire_scale.tcl).
 set spef $::env(OBJECTS_DIR)/eco_round_$::irb_eco_round.spef
 exec env IRB_EXTRACT_ODB=$::irb_eco_odb IRB_EXTRACT_SPEF=$spef \
   openroad -exit -no_init -threads $::env(NUM_CORES) $::env(IRB_FLOW)/extract_routed.tcl \
   >@ stdout 2>@ stderr
+source $::env(IRB_FLOW)/stale_parasitics.tcl
+foreach corner {slow fast} {
+  check_spef $::irb_eco_odb [file rootname $spef]_$corner.spef $corner
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(IRB_FLOW)/wire_scale.tcl
@@ -52,14 +58,17 @@ foreach net [$block getNets] {
   }
 }
 
+# Scan shift hold between domains, on the extracted routes
+# It is timed ahead of every change of the round, so that its sessions read
+# the SPEF onto the netlist that it was extracted from. The clock slew
+# buffers below reach the shift hold timing in the next round's extraction.
+set ::irb_shift_stage eco$::irb_eco_round
+set ::irb_shift_spef $spef
+source $::env(IRB_FLOW)/shift_hold.tcl
+
 # Clock slew on the extracted routes
 set ::irb_clock_slew_stage eco$::irb_eco_round
 source $::env(IRB_FLOW)/repair_clock_slew.tcl
-
-# Scan shift hold between domains, on the extracted routes
-set ::irb_shift_stage route
-set ::irb_shift_spef $spef
-source $::env(IRB_FLOW)/shift_hold.tcl
 
 # Slew, load, setup and hold at both corners
 # The margins of the earlier stages are not passed to this one. The

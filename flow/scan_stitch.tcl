@@ -380,3 +380,6 @@ if { $spread > 2 } {
 }
 
 source $::env(IRB_FLOW)/connect_supplies.tcl
+
+# Spare cells, fixed from here on, after the chains so that none joins one
+source $::env(IRB_FLOW)/spare_cells.tcl

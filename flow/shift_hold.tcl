@@ -16,12 +16,26 @@ set shift_odb $::env(RESULTS_DIR)/shift_hold_[pid].odb
 set shift_spef [expr {[info exists ::irb_shift_spef] ? $::irb_shift_spef : ""}]
 write_db $shift_odb
 
+# Misses by corner
+# With extracted parasitics the report session must read them onto the
+# netlist that they were extracted from, so its output is checked for
+# names that no longer resolve.
+source $::env(IRB_FLOW)/stale_parasitics.tcl
 set shift_count [dict create]
+set shift_slack [dict create]
 dict for {corner delay} $shift_delay {
   set report $::env(REPORTS_DIR)/shift_hold_${::irb_shift_stage}_$corner.txt
-  exec env IRB_CORNER=$corner IRB_SHIFT_ODB=$shift_odb IRB_SHIFT_SPEF=$shift_spef \
-    IRB_SHIFT_MARGIN=$shift_margin IRB_SHIFT_REPORT=$report \
-    openroad -exit -no_init -threads 1 $::env(IRB_FLOW)/shift_hold_report.tcl >@ stdout 2>@ stderr
+  set status [catch {exec env IRB_CORNER=$corner IRB_SHIFT_ODB=$shift_odb IRB_SHIFT_SPEF=$shift_spef \
+                       IRB_SHIFT_MARGIN=$shift_margin IRB_SHIFT_REPORT=$report \
+                       openroad -exit -no_init -threads 1 $::env(IRB_FLOW)/shift_hold_report.tcl 2>@1} output]
+  puts $output
+  if { $status } {
+    file delete $shift_odb
+    error "Shift hold report at the $corner corner failed"
+  }
+  if { $shift_spef ne "" } {
+    stop_on_stale_parasitics "Shift hold at the $corner corner" $output
+  }
   set source [open $report]
   foreach line [split [read $source] "\n"] {
     if { [llength $line] != 2 } {
@@ -32,19 +46,38 @@ dict for {corner delay} $shift_delay {
     if { ![dict exists $shift_count $endpoint] || [dict get $shift_count $endpoint] < $count } {
       dict set shift_count $endpoint $count
     }
+    if { ![dict exists $shift_slack $endpoint] || [dict get $shift_slack $endpoint] > $slack } {
+      dict set shift_slack $endpoint $slack
+    }
   }
   close $source
 }
 file delete $shift_odb
 
 # Delay chains
+# A miss at SCD is on the scan-in branch, whose cells cost no functional
+# setup. A miss at a functional input (D) lies on a path that func mode
+# uses too, so it gets cells only when shift hold is below zero there, and
+# only where func setup can take them. Below the margin but not below zero
+# it is left, since the cells would slow a functional path for margin alone.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set chained 0
+set cells_scan 0
+set cells_functional 0
+set listing [open $::env(REPORTS_DIR)/shift_hold_${::irb_shift_stage}_cells.txt w]
+puts $listing [format "%-64s %-5s %6s %5s  %s" endpoint pin slack cells action]
 dict for {endpoint count} $shift_count {
+  set slack [dict get $shift_slack $endpoint]
   set pin [get_pins -quiet $endpoint]
   if { $pin eq "" } {
-    puts "Shift hold at $endpoint: a port, left to its budget"
+    puts $listing [format "%-64s %-5s %6.3f %5d  %s" $endpoint port $slack 0 "left to the port budget"]
+    continue
+  }
+  set pin_name [get_property $pin lib_pin_name]
+  if { $pin_name ne "SCD" && $slack >= 0 } {
+    puts $listing [format "%-64s %-5s %6.3f %5d  %s" $endpoint $pin_name $slack 0 \
+                     "left: functional input, within the margin"]
     continue
   }
   set setup_slack 1e9
@@ -52,7 +85,8 @@ dict for {endpoint count} $shift_count {
     set setup_slack [expr {min($setup_slack, [get_property $path slack])}]
   }
   if { $setup_slack < [expr {$count * [dict get $shift_delay slow] + $shift_margin}] } {
-    puts "Shift hold at $endpoint: $count delay cells would break setup ($setup_slack ns), left"
+    puts $listing [format "%-64s %-5s %6.3f %5d  %s" $endpoint $pin_name $slack 0 \
+                     "left: setup slack $setup_slack ns"]
     continue
   }
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
@@ -63,6 +97,19 @@ dict for {endpoint count} $shift_count {
       -buffer_name shift_hold_${::irb_shift_stage}_${chained}_ \
       -net_name shift_hold_${::irb_shift_stage}_${chained}_net
   }
-  puts "Shift hold at $endpoint: $count delay cells"
+  if { $pin_name eq "SCD" } {
+    incr cells_scan $count
+    set action "scan-in branch"
+  } else {
+    incr cells_functional $count
+    if { [llength [find_timing_paths -to $pin -path_delay min]] == 0 } {
+      set action "functional input of a crossing whose hold func mode leaves out"
+    } else {
+      set action "functional path that func mode times for hold too"
+    }
+  }
+  puts $listing [format "%-64s %-5s %6.3f %5d  %s" $endpoint $pin_name $slack $count $action]
 }
+close $listing
 puts "Shift hold endpoints given delay cells: $chained of [dict size $shift_count]"
+puts "Shift hold delay cells: $cells_scan on SCD, $cells_functional on functional inputs"

@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 source $::env(IRB_FLOW)/layer_rc.tcl
 if { [info exists ::env(IRB_SHIFT_SPEF)] && $::env(IRB_SHIFT_SPEF) ne "" } {
   read_spef [file rootname $::env(IRB_SHIFT_SPEF)]_$corner.spef
+  report_parasitic_annotation
 } else {
   estimate_parasitics -placement
 }

@@ -52,20 +52,79 @@ def box_of(box):
 
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# flow/spare_cells.tcl names each spare cell spare_GROUP_TYPE_INDEX and ties
+# its inputs to the tie cells of its own group.
+SPARE = re.compile(r"spare_(\d+)_([a-z0-9]+(?:_[a-z]+)*)_(\d+)$")
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
+
+
+def spare_group(inst):
+    match = SPARE.match(inst.getName())
+    return int(match.group(1)) if match else None
+
+
+def signal_pins(inst, direction):
+    return [pin for pin in inst.getITerms()
+            if pin.getSigType() not in ("POWER", "GROUND") and pin.getIoType() == direction]
+
+
+def tie_of(pin):
+    """Tie cell that alone drives the pin's net, or None."""
+    net = pin.getNet()
+    if net is None or net.getBTerms():
+        return None
+    drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()]
+    if len(drivers) != 1 or drivers[0].getMaster().getName() not in TIE_CELLS:
+        return None
+    return drivers[0]
+
+
+def output_loads(pin):
+    net = pin.getNet()
+    if net is None:
+        return 0
+    return len([other for other in net.getITerms() if other != pin]) + len(net.getBTerms())
+
+
+def unused_spare(inst):
+    """A spare cell whose inputs all sit on tie cells of its own group and
+    whose outputs drive nothing."""
+    group = spare_group(inst)
+    if group is None:
+        return False
+    for pin in signal_pins(inst, "INPUT"):
+        tie = tie_of(pin)
+        if tie is None or spare_group(tie) != group:
+            return False
+    return all(output_loads(pin) == 0 for pin in signal_pins(inst, "OUTPUT"))
+
+
+# ---------------------------------------------------------------------------
 # Utilization and keep-out
 # ---------------------------------------------------------------------------
 # Utilization is the area of the row cells and macros over the core less the
 # keep-out square. Row fill and decaps (LEF class CORE SPACER) only close
 # the gaps, so they are not counted. Antenna diodes and taps are counted.
-def check_area(block, target, stage):
+# Spare cells are counted, and the figure without them is printed beside.
+def keepout_of(block):
+    """Core width and height, keep-out side (um) and keep-out box (dbu)."""
     dbu = block.getDbUnitsPerMicron()
     core = box_of(block.getCoreArea())
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
     side = width * KEEPOUT_FRACTION
     keepout = (core[2] - round(side * dbu), core[1], core[2], core[1] + round(side * dbu))
+    return width, height, side, keepout
 
-    cells = macros = fill = 0.0
+
+def area_figures(block):
+    """Row cell, spare cell, macro and fill area in um2, counts of the
+    special row cells, and the cells in the keep-out."""
+    dbu = block.getDbUnitsPerMicron()
+    keepout = keepout_of(block)[3]
+    cells = spares = macros = fill = 0.0
     counts = {"CORE_SPACER": 0, "CORE_ANTENNACELL": 0, "CORE_WELLTAP": 0}
     inside = []
     for inst in block.getInsts():
@@ -84,15 +143,35 @@ def check_area(block, target, stage):
             continue
         else:
             cells += area
+            if spare_group(inst) is not None:
+                spares += area
         if inst.isPlaced() and overlaps(box_of(inst.getBBox()), keepout):
             inside.append(inst.getName())
+    return {"cells": cells, "spares": spares, "macros": macros, "fill": fill, "counts": counts, "inside": inside}
+
+
+def utilization_of(block, areas):
+    """Utilization with and without the spare cells."""
+    width, height, side, _ = keepout_of(block)
     free = width * height - side * side
-    utilization = (cells + macros) / free
+    cells, spares, macros = areas["cells"], areas["spares"], areas["macros"]
+    return (cells + macros) / free, (cells - spares + macros) / free
+
+
+def check_area(block, target, stage):
+    dbu = block.getDbUnitsPerMicron()
+    core = box_of(block.getCoreArea())
+    width, height, side, keepout = keepout_of(block)
+    areas = area_figures(block)
+    cells, spares, macros, fill = areas["cells"], areas["spares"], areas["macros"], areas["fill"]
+    counts, inside = areas["counts"], areas["inside"]
+    utilization, without_spares = utilization_of(block, areas)
     print(f"area: {counts['CORE_SPACER']} fill cells ({fill:.0f} um2) not counted, "
           f"{counts['CORE_ANTENNACELL']} antenna diodes and {counts['CORE_WELLTAP']} taps counted")
-    figures = (f"utilization {100 * utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
-               f"core {width:.2f} x {height:.2f} um less keep-out {side:.2f} um), {stage} target "
-               f"{100 * target:.1f} +- {100 * TOLERANCE:.0f}%")
+    print(f"area: spare cells {spares:.0f} um2 counted, utilization without them {100 * without_spares:.2f}%")
+    figures = (f"utilization {100 * utilization:.2f}% (cells {cells:.0f} um2 with spares {spares:.0f} um2, "
+               f"macros {macros:.0f} um2, core {width:.2f} x {height:.2f} um less keep-out {side:.2f} um), "
+               f"{stage} target {100 * target:.1f} +- {100 * TOLERANCE:.0f}%")
 
     # Below target only where the macro rows alone set the core side, give or
     # take the rounding of the side to whole rows
@@ -339,13 +418,18 @@ def check_chains(block, before_scan):
         return
 
     # Register coverage
+    # Only an unused spare flop, tied within its own group with its output
+    # open, may stay off the chains. A spare flop that a change has put to
+    # use is held to the chains like any other.
     flops = {inst.getName() for inst in block.getInsts() if inst.findITerm("SCD") is not None}
+    spares = {inst.getName() for inst in block.getInsts()
+              if inst.findITerm("SCD") is not None and unused_spare(inst)}
     ctrl = flops & set(SCAN_CTRL)
     on_chains = {inst.getName() for _, cells in chains for inst in cells if not LOCKUP.match(inst.getMaster().getName())}
     check(len(ctrl) == 1 and not ctrl & on_chains, f"SCAN_CTRL ({', '.join(sorted(ctrl)) or 'not found'}) on no chain")
     if not broken:
-        missing = sorted(flops - on_chains - ctrl)
-        check(not missing, "every other scan flop on a chain"
+        missing = sorted(flops - on_chains - ctrl - spares)
+        check(not missing, f"every other scan flop on a chain, {len(spares)} tied spare flops aside"
               + (f" ({len(missing)} off: {', '.join(missing[:3])})" if missing else ""))
 
     lengths = []

@@ -4,7 +4,7 @@
 # Run as: IRB_CLOCK_ODB=DB IRB_CLOCK_MODE=MODE IRB_CLOCK_CORNER=CORNER
 #         IRB_CLOCK_SPEF=SPEF IRB_CLOCK_TABLE=CSV IRB_CONSTRAINTS=DIR
 #         openroad -exit -no_init -threads 4 scripts/clock_insertion.tcl
-# with FLOW_HOME and PDK_ROOT as the Makefile exports them
+# with FLOW_HOME, PDK_ROOT and IRB_STDCELL_LIB_DIR as the Makefile exports them
 
 proc fail {message} {
   puts "Error: clock_insertion: $message"
@@ -15,7 +15,7 @@ proc fail {message} {
 # Inputs
 # ===========================================================================
 foreach name {IRB_CLOCK_ODB IRB_CLOCK_MODE IRB_CLOCK_CORNER IRB_CLOCK_SPEF
-              IRB_CLOCK_TABLE IRB_CONSTRAINTS FLOW_HOME PDK_ROOT} {
+              IRB_CLOCK_TABLE IRB_CONSTRAINTS FLOW_HOME PDK_ROOT IRB_STDCELL_LIB_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }

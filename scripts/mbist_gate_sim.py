@@ -19,7 +19,12 @@ KIT = f"{PDK}/ihp-sg13g2/libs.ref"
 CELL_MODEL = f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 UDP_MODEL = f"{KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v"
 PAD_MODEL = f"{KIT}/sg13g2_io/verilog/sg13g2_io.v"
-SLOW_LIBS = [f"{FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
+# Standard cells from the folder that flow/liberty.mk sets and the Makefile
+# exports
+STDCELL_LIB_DIR = os.environ.get("IRB_STDCELL_LIB_DIR")
+if not STDCELL_LIB_DIR:
+    sys.exit("mbist_gate: FAIL IRB_STDCELL_LIB_DIR is not set (flow/liberty.mk)")
+SLOW_LIBS = [f"{STDCELL_LIB_DIR}/sg13g2_stdcell_slow_1p08V_125C.lib",
              f"{KIT}/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 SRAM_LIB = KIT + "/sg13g2_sram/lib/{}_slow_1p08V_125C.lib"
 

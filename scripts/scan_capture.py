@@ -19,6 +19,7 @@ sys.dont_write_bytecode = True
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, SCRIPTS)
 import gate_eval  # noqa: E402
+from check_floorplan import unused_spare  # noqa: E402
 from scan_netlist import (CELL_MODELS, CHAINS, PAD_MODEL, SCAN_CTRL, chain_flops, chip_ports,  # noqa: E402
                           clock_of, fail, sram_ports, sram_stub, unmodelled_masters, write_netlist)
 
@@ -65,13 +66,15 @@ def read_database(odb, out):
             domains[netlist_name(inst)] = clock
     off_chain = sorted(netlist_name(inst) for inst in block.getInsts()
                        if inst.findITerm("SCD") is not None and netlist_name(inst) not in domains)
+    spares = {netlist_name(inst) for inst in block.getInsts()
+              if inst.findITerm("SCD") is not None and unused_spare(inst)}
     widths, directions = chip_ports(block)
     srams, removed = unmodelled_masters(block)
     netlist = os.path.join(out, "irb_chip.v")
     write_netlist(design, netlist, removed)
     if not os.path.isfile(netlist):
         fail(f"no netlist written from {odb}")
-    return netlist, chains, domains, off_chain, widths, directions, srams
+    return netlist, chains, domains, off_chain, spares, widths, directions, srams
 
 
 def netlist_name(inst):
@@ -520,13 +523,15 @@ def main():
     sessions = {corner: start_sdf(corner, odb, os.path.abspath(spef), os.path.abspath(args.vars), out)
                 for corner in corners}
 
-    netlist, chains, domains, off_chain, widths, directions, srams = read_database(odb, out)
+    netlist, chains, domains, off_chain, spares, widths, directions, srams = read_database(odb, out)
     lengths = [len(chain) for chain in chains]
     length = max(lengths)
     flops = [flop for chain in chains for flop in chain]
-    print(f"chains   {lengths} flops, {len(off_chain)} flop off the chains ({', '.join(off_chain)})")
-    if set(off_chain) - set(SCAN_CTRL):
-        fail(f"flops on no chain besides SCAN_CTRL: {', '.join(sorted(set(off_chain) - set(SCAN_CTRL)))}")
+    held = sorted(set(off_chain) - spares)
+    print(f"chains   {lengths} flops, {len(held)} flop off the chains ({', '.join(held)}), "
+          f"{len(spares)} tied spare flops")
+    if set(off_chain) - set(SCAN_CTRL) - spares:
+        fail(f"flops on no chain besides SCAN_CTRL: {', '.join(sorted(set(off_chain) - set(SCAN_CTRL) - spares))}")
 
     # Expected responses from the Liberty functions
     libraries = [path for path in settings.get(CORNERS[corners[0]][0], "").split()

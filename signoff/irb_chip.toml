@@ -22,18 +22,25 @@ odb   = "build/flow/results/ihp-sg13g2/irb_chip/$variant/$stage.odb"
 gds   = "build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
-# Corners: the kit's, with the pad ring's Liberty
+# Corners: the kit's, with its standard cell Liberty and the pad ring's
 # ---------------------------------------------------------------------------
+# lib is the kit's standard cell Liberty, revision 0.1.4, in place of the
+# flow platform's copy (revision 0.1.3). The flow reads the same files
+# from the folder that flow/liberty.mk sets, and 'make liberty-check'
+# fails where an entry here names another file.
 [[corner]]
 name      = "slow_1p08V_125C"
+lib       = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name      = "typ_1p20V_25C"
+lib       = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name      = "fast_1p32V_m40C"
+lib       = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ---------------------------------------------------------------------------
