@@ -62,7 +62,9 @@ set tie_fanout    8
 set spare_fraction 0.01
 
 # Layout of one group: each row's cells from west to east, a tie cell ahead
-# of the pins that it holds. An entry is {name master {pin net ...}}.
+# of the pins that it holds. An entry is {name master {pin net ...}}. A tie
+# net takes its cell's name with _net added, since a Verilog netlist can't
+# give a net and an instance the same name.
 set tie_masters [dict create lo [spare_master sg13g2_tielo] hi [spare_master sg13g2_tiehi]]
 set tie_pins    [dict create lo L_LO hi L_HI]
 set layout {}
@@ -91,13 +93,13 @@ foreach row $spare_rows {
         if { [dict get $loads $level] >= $tie_fanout } {
           dict incr ties $level
           dict set loads $level 0
-          set net tie_${level}_[dict get $ties $level]
-          lappend cells [list $net [[dict get $tie_masters $level] getName] \
-                           [list [dict get $tie_pins $level] $net]]
-          lappend logic_names $net
+          set tie tie_${level}_[dict get $ties $level]
+          lappend cells [list $tie [[dict get $tie_masters $level] getName] \
+                           [list [dict get $tie_pins $level] ${tie}_net]]
+          lappend logic_names $tie
         }
         dict incr loads $level
-        lappend connections $pin tie_${level}_[dict get $ties $level]
+        lappend connections $pin tie_${level}_[dict get $ties $level]_net
       }
       lappend cells [list $name $master_name $connections]
       if { $type ne "flop" } {
