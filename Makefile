@@ -287,7 +287,7 @@ OWN_OUT     = build/own_checks/$(OWN_STAGE)
 OWN_ROAD    = openroad -python -exit -no_init -threads 1
 OWN_CHECKS  = scan_shift scan_capture reset_x latency tm2_spacing floorplan spares mbist_gate
 
-.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
+.PHONY: own-checks shift-hold-cells $(addprefix own-,$(OWN_CHECKS))
 
 own-checks:
 	@mkdir -p $(OWN_OUT); rm -f $(OWN_OUT)/*.log $(OWN_OUT)/summary.txt; failed=0; \
@@ -320,6 +320,13 @@ own-latency: $(OWN_ODB)
 
 own-tm2_spacing: $(OWN_ODB)
 	$(OWN_ROAD) scripts/check_tm2_spacing.py --odb $<
+
+# Shift hold delay cells by stage and pin, and none on the worst func path
+# of sign-off's report, which 'make signoff' writes first
+SHIFT_HOLD_PATHS ?= build/signoff/irb_chip/timing/func/slow_1p08V_125C/setup.rpt
+
+shift-hold-cells: $(OWN_ODB)
+	$(OWN_ROAD) scripts/shift_hold_cells.py --odb $< --path $(SHIFT_HOLD_PATHS)
 
 # Spare cell list for the integration notes, with its ties and placement
 own-spares: $(OWN_ODB)
