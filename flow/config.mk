@@ -147,13 +147,8 @@ export IRB_CLOCK_DELAY_MAX    = 16
 # ---------------------------------------------------------------------------
 # The worst 30% of nets by slack are routed ahead of the rest in the
 # congestion iterations, so that the detours fall on nets that can afford them.
-# The stage's first route only feeds the repair's estimates, so it may end
-# with overflow: with the spare cells in, one such route left 10 gcells over
-# at the west end of the priority memory's pin edge. The full route after
-# the repair (flow/repair_global.tcl) drops -allow_congestion and must end
-# with none.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 \
-                               -critical_nets_percentage 30 -verbose -allow_congestion
+                               -critical_nets_percentage 30 -verbose
 export PRE_GLOBAL_ROUTE_TCL  = $(IRB_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(IRB_FLOW)/repair_global.tcl
 export SKIP_ANTENNA_REPAIR   = 1

@@ -25,6 +25,7 @@ SLIVER           = 30.0
 SITE_X           = 0.48
 SITE_Y           = 3.78
 TRACK_Y          = 0.42
+GCELL            = 7.2
 
 # The pad ring takes 360 um a side (seal ring offset 70, bond pad 70, pad
 # 180, ring channel 40). The core starts at the next point on the grid of
@@ -282,6 +283,18 @@ def write_macros(path, block, places, origin, side, height, keepout):
         # Grid snap toward the middle band keeps edge macros inside the core
         ax = snap(origin + x, SITE_X)
         ay = up(origin + y, TRACK_Y) if orient == "MX" else math.floor((origin + y) / TRACK_Y) * TRACK_Y
+
+        # The pin edge of a macro inside the core goes within one track of a
+        # global routing cell's edge, on the side away from the macro, so
+        # that the cell holding the pins is almost all free. The priority
+        # memory's pin edge 1.38 um into a cell left that cell 5 tracks, and
+        # it overflowed at the first global route (14 wires).
+        if orient == "R0" and y + h < height - 1e-3:
+            line = math.floor(ay / GCELL + 1e-9) * GCELL
+            ay = math.floor((line - 1e-6) / TRACK_Y) * TRACK_Y
+        elif orient == "MX" and y > 1e-3:
+            line = math.ceil((ay + h) / GCELL - 1e-9) * GCELL
+            ay = up(line - h, TRACK_Y)
         lines.append(f"place_macro -macro_name {name} -location {{{ax:.3f} {ay:.3f}}} -orientation {orient}")
         boxes.append((ax, ay, ax + w, ay + h))
     lines.append("")

@@ -3,20 +3,18 @@
 # ---------------------------------------------------------------------------
 
 # Slew and load
-# The incremental routes may keep the first route's overflow, which the
-# full route at the end must clear.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 
 # Setup
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 
 # Hold, as after the clock tree
 # The video outputs stay out of this repair, since both corners are loaded and
@@ -45,9 +43,9 @@ check_placement
 # Incremental routes of the changed nets detoured over the association
 # array (a net of pins 136 x 151 um apart reached 1,888 um), so every net
 # is routed again together, the critical ones first (GLOBAL_ROUTE_ARGS).
-# An overflow stops the stage here, since -allow_congestion is left out.
-set full_route_args [lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt {*}$full_route_args
+# An overflow stops the stage here.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
