@@ -29,6 +29,17 @@ def ports_of(text, module):
     return PORT.findall(text[start:text.index(');', start)])
 
 
+def without_banner(text):
+    lines = text.split('\n')
+    assert lines[0].startswith('// ===') and lines[2].startswith('// ==='), 'banner not found'
+    return '\n'.join(lines[3:]).lstrip('\n')
+
+
+def changed(text, old, new):
+    assert text.count(old) == 1, 'not found exactly once: ' + old
+    return text.replace(old, new, 1)
+
+
 # ---------------------------------------------------------------------------
 # Mutant 11: stage-2 and stage-3 registers with the detector
 # ---------------------------------------------------------------------------
@@ -213,7 +224,95 @@ def guarantee():
           module('!pred_rd_valid'), 'irb_det.sv and irb_assoc.sv ports')
 
 
+# ---------------------------------------------------------------------------
+# Gray counts of the video FIFOs
+# ---------------------------------------------------------------------------
+FIFO_INSTANCE = re.compile(r'irb_afifo\s*#\(\s*\.WIDTH\s*\((\d+)\),\s*\.DEPTH_LOG2\s*\((\d+)\)\s*\)\s*(\w+)\s*\(')
+WRITE_LOAD = 'wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);'
+READ_LOAD = 'rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);'
+LEVEL_LOAD = 'write_gray  <= write_count_next ^ (write_count_next >> 1);'
+
+
+def gray():
+    lines = ['module gray_pointers (']
+    ports, instances = [], []
+    for source, unit in (('irb_vin.sv', 'input'), ('irb_vout.sv', 'output')):
+        found = FIFO_INSTANCE.findall(rtl(source))
+        assert len(found) == 1, 'one irb_afifo expected in ' + source
+        width, depth, name = found[0]
+        ports += ['  input  logic        %s_%s,' % (unit, pin)
+                  for pin in ('wr_clk', 'wr_rst_n', 'wr_en', 'rd_clk', 'rd_rst_n', 'rd_en')]
+        ports.append('  input  logic [%d:0] %s_wr_data,' % (int(width) - 1, unit))
+        pins = ', '.join('.%s(%s_%s)' % (pin, unit, pin) for pin in
+                         ('wr_clk', 'wr_rst_n', 'wr_en', 'wr_data', 'rd_clk', 'rd_rst_n', 'rd_en'))
+        instances.append('  // %s.%s' % (source[:-3], name))
+        instances.append('  gray_check #(.WIDTH(%s), .DEPTH_LOG2(%s)) u_%s (%s);' % (width, depth, unit, pins))
+        instances.append('')
+    ports += ['  input  logic        level_%s,' % pin
+              for pin in ('clk', 'clk_rst_n', 'wr_en', 'smp_clk', 'smp_rst_n')]
+    ports.append('  input  logic [17:0] level_wr_word')
+    pins = ', '.join('.%s(level_%s)' % (pin, pin) for pin in
+                     ('clk', 'clk_rst_n', 'wr_en', 'wr_word', 'smp_clk', 'smp_rst_n'))
+    lines += ports + [');'] + instances
+    lines += ['  // irb_vout level count', '  level_check u_level (%s);' % pins, 'endmodule', '']
+    write('gray_pointers.sv', 'Both video FIFOs at their instance parameters', '\n'.join(lines),
+          'the irb_afifo instances of irb_vin.sv and irb_vout.sv')
+
+    fifo = without_banner(rtl('irb_afifo.sv'))
+    write('gray_write_teeth.sv', 'FIFO with a binary write pointer, expected to fail',
+          changed(fifo, WRITE_LOAD, 'wr_gray   <= wr_binary_next;'), 'irb_afifo.sv')
+    write('gray_read_teeth.sv', 'FIFO with a binary read pointer, expected to fail',
+          changed(fifo, READ_LOAD, 'rd_gray   <= rd_binary_next;'), 'irb_afifo.sv')
+    vout = without_banner(rtl('irb_vout.sv'))
+    write('gray_level_teeth.sv', 'Output level count in binary, expected to fail',
+          changed(vout, LEVEL_LOAD, 'write_gray  <= write_count_next;'), 'irb_vout.sv')
+
+
+# ---------------------------------------------------------------------------
+# TAP reset release
+# ---------------------------------------------------------------------------
+RESET_INSTRUCTION = 'TEST_LOGIC_RESET : instruction <= IR_IDCODE;'
+
+
+def tap():
+    text = without_banner(rtl('irb_tap.sv'))
+    write('tap_reset_teeth.sv', 'TAP leaving IDCODE in Test-Logic-Reset, expected to fail',
+          changed(text, RESET_INSTRUCTION, 'TEST_LOGIC_RESET : instruction <= IR_MBIST;'), 'irb_tap.sv')
+
+
+# ---------------------------------------------------------------------------
+# Mutant 28: carry of the claim sum
+# ---------------------------------------------------------------------------
+LOW_CARRY = 'assign low_carry = (pri[9:2] > ~claim_error[7:0]);'
+
+
+def slot28():
+    text = without_banner(rtl('irb_slot.sv'))
+    write('slot_mutant28.sv', 'Slot with mutant 28, bit 0 of the inverted error at 0',
+          changed(text, LOW_CARRY, "assign low_carry = (pri[9:2] > {~claim_error[7:1], 1'b0});"),
+          'irb_slot.sv')
+
+
+# ---------------------------------------------------------------------------
+# Mutant 109: kit cells of the core as black boxes
+# ---------------------------------------------------------------------------
+def core_boxes():
+    boxes = []
+    for model in sorted((ROOT / 'tb' / 'models').glob('RM_IHPSG13_*.v')):
+        text = model.read_text()
+        start = text.index('module ' + model.stem)
+        boxes.append('(* blackbox *)\n' + text[start:text.index(');', start) + 2] + '\nendmodule\n')
+    assert boxes, 'no SRAM models in tb/models'
+    boxes.append('(* blackbox *)\nmodule sg13g2_buf_1 (\n  input  wire A,\n  output wire X\n);\nendmodule\n')
+    write('core_boxes.sv', 'SRAM macros and kit buffers as black boxes', '\n'.join(boxes),
+          'the port lists of the bench models in tb/models')
+
+
 OUT.mkdir(parents=True, exist_ok=True)
 stage2_parts()
 pred_parts()
 guarantee()
+gray()
+tap()
+slot28()
+core_boxes()

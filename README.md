@@ -142,7 +142,7 @@ database.
 | `make power-mbist` | power and static drop of the concurrent MBIST load |
 | `make own-checks` | scan shift and scan capture simulations, four-state reset check, latency, TM2.bR spacing, floorplan and utilization, and the MBIST runs with slow-corner delays, on the final database |
 | `make handoff` | hand-off views of the final database under `build/handoff/`, read back against the sign-off report of the same database, with a listing |
-| `make proofs` | the equivalence proofs of two mutants, each with a run that must fail |
+| `make proofs` | formal proofs (FIFO Gray pointers, TAP reset release, a slot claim property, equivalence of two mutants), each with a run that must fail |
 | `make pinout` | the pad table of the interface document, from the final database |
 | `make cases` | regenerates the bench cases from the reference model |
 | `make bench` | builds and runs the chip bench in Verilator |
