@@ -245,20 +245,22 @@ E4     The late sampling leaves no hold risk.      As for E3.
 E5     ``rst_n`` is asserted asynchronously and    Partly. Sign-off's crossing check finds the reset
        released through synchronizers, or          synchronizers of ``rst_n``. Its other crossings of
        directly in test mode.                      ``rst_n`` (4,888) and those of ``trst_n`` (74) are listed
-                                                   with a reason and not verified. ``test=resets`` pulses both
-                                                   resets at several phases. In shift and capture the tester
-                                                   holds both resets high.
+                                                   with a reason. ``test=resets`` pulses both resets at several
+                                                   phases. ``make proofs`` (run ``tap_reset``) covers the
+                                                   ``trst_n`` release with ``tms`` high (section 2.5.5). In
+                                                   shift and capture the tester holds both resets high.
 E6     The resets have no launching clock.         As for E5.
-E7     The input FIFO pointers cross as Gray       Structure only. Sign-off's crossing check finds the
-       codes through two-flop synchronizers and    pointer synchronizers (20 crossings) and the words
-       the words are qualified by them, so only    qualified by them (288 crossings). No assertion checks the
-       the skew between bits is bounded.           Gray code. The throughput and workload replays pass the
-                                                   whole stream through the FIFO.
+E7     The input FIFO pointers cross as Gray       Sign-off's crossing check finds the pointer synchronizers
+       codes through two-flop synchronizers and    (20 crossings) and the words qualified by them (288
+       the words are qualified by them, so only    crossings). ``make proofs`` (run ``gray``) proves the Gray
+       the skew between bits is bounded.           code of both pointers. The throughput and workload replays
+                                                   pass the whole stream through the FIFO.
 E8     Unrelated clocks have no hold relation at   As for E7.
        the synchronizers.
-E9     The output FIFO pointers and words, and     Structure only. The crossing check finds the output FIFO's
-       the fill done flag, cross as for E7.        synchronizers (5), its qualified words (288) and the fill
-                                                   done synchronizer (3).
+E9     The output FIFO pointers and words, and     The crossing check finds the output FIFO's synchronizers
+       the fill done flag, cross as for E7.        (5), its qualified words (288) and the fill done
+                                                   synchronizer (3). ``make proofs`` (run ``gray``) proves the
+                                                   Gray code of the pointers and of the write count.
 E10    As for E8.                                  As for E9.
 E11    The MBIST mode bit and start level pass     The crossing check finds the mode bit's synchronizer (3
        two-flop synchronizers into ``clk``.        crossings). The six gate-level MBIST runs with slow-corner
@@ -368,20 +370,37 @@ endpoints.
 2.5.5 Exceptions without a proof
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The following exceptions within one clock have no proof or assertion.
+The following exceptions within one clock have no proof or assertion, or
+one that covers part of them only.
 
 - E1 and E2 on the SPI inputs, which are timed against ``clk``. Only the
   synchronizer structure is checked.
 - E5 and E6 on ``rst_n`` against ``clk`` and ``trst_n`` against ``tck``.
-  The ``rst_n`` synchronizers are checked, while the direct test-mode
-  resets and the ``trst_n`` release to the TAP are listed and not verified.
+  The ``rst_n`` synchronizers are checked, and the direct test-mode resets
+  are listed and not verified. For ``trst_n``, ``make proofs`` (run
+  ``tap_reset``) shows that with ``tms`` high at every rising ``tck``
+  edge from the release on, the TAP's state, instruction, shift and mode
+  registers and ``tdo`` hold their reset values whatever the release's
+  alignment to ``tck``, and that the done synchronizer's second stage and
+  the result registers keep theirs at the first edge after it. The bound
+  on skew between the TAP's flip-flops rests on E5's 8.51 ns against the
+  50 ns ``tck`` period and is not proven. The interface specification
+  lets an access start on the first ``tck`` cycle after ``trst_n`` rises
+  without asking for ``tms`` high, so with ``tms`` low at an edge that
+  races the release the TAP can end one state behind. A board should hold
+  ``tms`` high for one ``tck`` cycle after the release.
 - F1 and F3 on the test pins into ``clk`` registers, in the flow's
   constraints only.
 
 E3 and E4 rest on the bench's two-sample check of ``spi_miso``. The
 crossing exceptions E7 to E14 and the capture exceptions E15 to E17 lie
 between clocks, and their checks are those in the table above. The Gray
-coding of the FIFO pointers is asserted nowhere.
+coding that E7 to E10 rely on is proven by ``make proofs`` (run ``gray``):
+the write and read pointers of both FIFOs, and the output FIFO's write
+count that crosses into ``smp_clk``, change by at most one bit per clock
+of their own domain from reset, for any push and pop sequence. Each
+domain is proven with its own clock alone and the other side's
+synchronized pointer free.
 
 2.6 Layout views and netlists
 -----------------------------
