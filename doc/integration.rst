@@ -56,11 +56,13 @@ File                                 Content                                    
 ===================================  ===============================================  ===========================================
 
 The views are timed with the Liberty files that sign-off reads. The
-standard cells are the flow platform's ``sg13g2_stdcell`` files (revision
-0.1.3), and the pads and SRAMs are the kit's. The kit's own standard cell
-files are a later revision (0.1.4), and timing the views with them moves the
-worst func setup slack at the slow corner from +0.057 ns to -0.163 ns. The
-integrator must use the same files, which each corner's
+standard cells are the files that ``flow/liberty.mk`` sets, and the pads
+and SRAMs are the kit's. From release 2.0 on, that setting is the kit's
+own ``sg13g2_stdcell`` files (revision 0.1.4). Release 1.2 (commit
+9dd6dcb) was closed, signed off and written with the flow platform's
+copies (revision 0.1.3), and with 0.1.4 its worst func setup slack at the
+slow corner reads -0.163 ns instead of +0.057 ns. The integrator must use
+the same files, which each corner's
 ``work/liberty_CORNER.txt`` lists. Before the listing is written, the views
 are read back (section 2.3), and any failed step fails the target.
 
@@ -613,22 +615,33 @@ signed off (section 2.3). What stays open or unchecked is listed below.
 - The static drop leaves out the pads' own current.
 - The kit's RC rules are nominal only, so the slow and fast corners scale
   every capacitance by 1.12 and 0.88.
-- The views are timed with the flow platform's standard cell Liberty
-  (revision 0.1.3), as sign-off is. The kit's later revision (0.1.4) gives
-  -0.163 ns at the slow corner on the same layout and has not been closed
-  against.
-- E1, E2, E5 and E6 and the flow-only F1 and F3 have no proof or
-  assertion (section 2.5.5).
+- The views of release 1.2 are timed with the flow platform's standard
+  cell Liberty (revision 0.1.3), as its sign-off is. The kit's revision
+  0.1.4 gives -0.163 ns at the slow corner on the same layout. The flow on
+  main reads 0.1.4, and release 2.0, built with it, is not yet signed off.
+- E1, E2 and the ``rst_n`` part of E5 and E6, and the flow-only F1 and
+  F3 have no proof or assertion (section 2.5.5). The ``trst_n`` proof
+  needs ``tms`` high at the release, which the interface specification
+  does not ask of the board.
 - The ECO rounds of the flow timed shift-mode hold on parasitics written
   before their clock slew repair added local clock buffers, so 28 shift
-  hold delay cells were sized on stale clock nets. Sign-off extracts
-  afresh and passes shift hold at every corner (run record *Parasitics of
-  the ECO rounds*).
+  hold delay cells of release 1.2 were sized on stale clock nets. Sign-off
+  extracts afresh and passes shift hold at every corner (run record *Stale
+  parasitics in the ECO rounds*). The flow on main reads every SPEF onto
+  the netlist it was extracted from (run record *ECO rounds on matching
+  parasitics*).
 - The bench misses two mutants of the sign-off draw, a stuck bit of a
   slot's ``claim_error`` complement and a stuck ``drop`` term of a slot's
   ``valid``, and two more are shown equivalent by proofs that the sign-off
   command does not read (run record *Bench checks for the surviving
-  mutants*).
+  mutants*). A slot proof of ``make proofs`` fails on the first, and the
+  whole-core proof for the second was undecided after 1,200 s.
 - A shift hold delay cell of 0.633 ns at the slow corner sits on the
-  functional D path of ``claim_pri_new[1]_reg`` for 3 ps of shift hold. The
-  fix for the next layout puts hold delay on the scan-in branch.
+  functional D path of ``claim_pri_new[1]_reg`` in release 1.2, for 3 ps
+  of shift hold. The flow on main puts shift hold delay on the scan-in
+  branch and on a functional input only below zero.
+- Release 2.0 carries 24 spare cell groups (run record *Spare cells for
+  metal-only changes*). ``make own-spares`` writes the list of every spare
+  cell's instance, cell and location from the final database
+  (``build/own_checks/6_final/spare_cells.csv``). The list of release 2.0
+  comes with its build.

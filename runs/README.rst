@@ -58,7 +58,14 @@ round read on the flow's constraints, and the sign-off row is ``make
 signoff-checks`` on that build. The row of commit dd2a1d2 is the release
 run of release 1.1 on the same database. The rows of commit 9dd6dcb are
 ``make signoff`` from a clean checkout of that one commit, which rebuilt
-the same final database, and the release run of release 1.2 on it. Cell area counts
+the same final database, and the release run of release 1.2 on it. The
+rows marked 3c6eea9* are the first build with the kit's Liberty 0.1.4,
+the flow of commit 3c6eea9 without the spare cells, stopped in detailed
+routing. The row of commit 7e31282 is the first build with the spare
+cells, which stopped at the first global route, and the rows of commit
+601de4a are the build with the macro pin edges on the global routing grid,
+from a clean build folder. Their global route rows are the slack after
+the full route that follows the repair. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
 below each run give the detail.
@@ -131,4 +138,11 @@ e5f7705   24       ECO           -0.350    -2.86      n/a       n/a       0     
 dd2a1d2   24       release       +0.057    0          +0.046    0         0      777,414      ``release_1_1.rst``
 9dd6dcb   24       sign-off      +0.057    0          +0.046    0         0      777,414      ``release_1_2.rst``
 9dd6dcb   24       release       +0.057    0          +0.046    0         0      777,414      ``release_1_2.rst``
+3c6eea9*  24       placement     +0.022    0          -0.637    n/a       n/a    n/a          ``liberty_014.rst``
+3c6eea9*  24       clock tree    +0.187    0          +0.046    n/a       n/a    n/a          ``liberty_014.rst``
+3c6eea9*  24       global route  -1.910    -61.53     n/a       0         n/a    n/a          ``liberty_014.rst``
+7e31282   24       global route  n/a       n/a        n/a       10        n/a    n/a          ``pin_edge.rst``
+601de4a   24       placement     +0.040    0          -0.609    n/a       n/a    n/a          ``pin_edge.rst``
+601de4a   24       clock tree    +0.044    0          +0.044    n/a       n/a    n/a          ``pin_edge.rst``
+601de4a   24       global route  -1.100    -45.84     n/a       0         n/a    n/a          ``pin_edge.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

@@ -99,7 +99,41 @@ revision is not the one that the setting states. The check was seen to
 fail on a configuration whose fast corner named the slow file, on one
 without ``lib`` entries, and on a setting that stated revision 0.1.3.
 
-5. Not checked
+5. First builds with 0.1.4
+==========================
+
+The first two builds that read 0.1.4 throughout are compared below with
+the clean build of release 1.2, at the slow corner in the func mode on the
+flow's constraints. The first is the flow of commit 3c6eea9 without the
+spare cells, the second the build of commit 601de4a with them (run record
+*Macro pin edges on the global routing grid*). The repair row is the
+setup slack where the repair on the first global route stopped, against
+its 0.2 ns margin. The full route rows are after the route of every net
+that follows the repair.
+
+==========================  ============  ============  ============
+Stage                       Release 1.2   3c6eea9,      601de4a
+                            (0.1.3)       no spares
+==========================  ============  ============  ============
+Synthesis, logic cells      37,410        37,416        37,416
+Placement, setup            -0.058 ns     +0.022 ns     +0.040 ns
+Clock tree, setup           +0.016 ns     +0.187 ns     +0.044 ns
+Clock tree, hold (fast)     +0.047 ns     +0.046 ns     +0.044 ns
+Global route, repair end    +0.087 ns     -0.283 ns     -0.026 ns
+Setup repair time           500 s         2,018 s       839 s
+Full route, setup           -0.710 ns     -1.910 ns     -1.100 ns
+Full route, setup TNS       -5.40 ns      -61.53 ns     -45.84 ns
+==========================  ============  ============  ============
+
+Resynthesis with 0.1.4 closed the placed and clocked stages, but the
+repair on the global routes met less of its margin and took longer, and
+the full route after it read 0.4 to 1.2 ns worse than release 1.2's. The
+first build's detailed route took over two hours at 8 threads and was
+stopped, so its extracted slack is not known. The ECO rounds of release
+1.2 recovered from -2.55 ns on the extracted routes to +0.057 ns, so these
+figures alone do not decide whether 0.1.4 closes.
+
+6. Not checked
 ==============
 
 The power check was not run with 0.1.4. Its internal power tables

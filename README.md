@@ -23,35 +23,56 @@ global route on the same layout.
 ## Status
 
 Release 1.2 (commit 9dd6dcb, run record *Release 1.2 from a clean
-checkout*) is signed off. `make signoff` ran from a clean checkout of that
-commit with an empty `build/`, and the checkout was not changed while it
-ran. It rebuilt the layout of release 1.1 (the same detailed routes and
-final database) and its whole run of the sign-off command gave SIGNOFF
-PASS (30 checks passed; frozen, rebuilt, levels and record not
-applicable). The release run on that build gave SIGNOFF PASS (31 checks
-passed, record 20 of 20 within bounds) with the release bars and nothing open, and `make handoff` on it wrote views whose
-read-back times every mode at every corner within 0.1 ps of the sign-off
-figures. Release 1.2 changes no RTL, constraint or flow stage up to the
-final database. It adds bench tests for five of the nine mutant survivors
-of release 1.1 and proofs for two more, and hand-off views that time as
-signed off. The pending list is empty.
+checkout*) is the signed-off release. `make signoff` ran from a clean
+checkout of that commit with an empty `build/` and gave SIGNOFF PASS (30
+checks passed), its release run gave SIGNOFF PASS (31 checks passed,
+record 20 of 20), and `make handoff` read every mode at every corner back
+within 0.1 ps of sign-off. Release 1.2 was closed and signed off with the
+flow platform's standard cell Liberty, revision 0.1.3. The figures in the
+table below are those of release 1.2. To rebuild it, check out commit
+9dd6dcb and run `make signoff` with an empty `build/`.
 
-Open, and listed with their reasons: the bench misses two mutants (a
-stuck bit of a slot's `claim_error` complement and a stuck `drop` term of
-a slot's `valid`, run record *Bench checks for the surviving mutants*).
-The ECO rounds timed shift hold on parasitics written before their clock
-slew repair, and a shift hold delay cell of 0.633 ns sits on a functional
-D pin for 3 ps of hold (run record *Stale parasitics in the ECO rounds*).
-Both fixes wait for the next layout change. The kit's later standard cell
-Liberty (revision 0.1.4) gives -0.163 ns at the slow corner on this
-layout, while sign-off and the flow read the platform's revision 0.1.3.
+Release 2.0 is in progress on main and is not signed off. Its work, each
+part with its run record:
+
+- The flow, the sign-off configuration, the own checks' SDF and gate-level
+  runs, the clock insertion table and the hand-off views read the kit's
+  standard cell Liberty, revision 0.1.4, from one setting
+  (`flow/liberty.mk`), and `make liberty-check` holds the sign-off corners
+  to it. Timed with 0.1.4, the release 1.2 layout misses func setup by
+  0.163 ns at the slow corner, because the later revision gives each input
+  pin a capacitance range whose upper end OpenSTA takes for setup (run
+  record *Release 1.2 layout timed with Liberty 0.1.4*).
+- 24 spare cell groups (inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2,
+  a buffer and two scan flip-flops with reset each, 1.00% of the logic cell
+  area) are placed fixed after global placement, and `make own-spares`
+  lists and checks them (run record *Spare cells for metal-only changes*).
+- The ECO rounds read every SPEF onto the netlist it was extracted from,
+  stop on STA-1651 or a partly annotated driver, name their shift hold
+  reports by round, and put shift hold delay on the scan-in branch (run
+  record *ECO rounds on matching parasitics*).
+- The pin edges of the macros inside the core lie on the global routing
+  grid, since the priority memory's pin edge overflowed the first global
+  route of the first build with spares (run record *Macro pin edges on the
+  global routing grid*).
+- `make proofs` proves the Gray coding of both FIFOs' pointers and the TAP's
+  hold of its reset state after a `trst_n` release with TMS high, and a
+  slot claim property that fails on mutant 28 (`tests/proofs/README.rst`).
+
+No layout at 0.1.4 has been routed and signed off yet. The state of the
+first builds is in the run table (`runs/README.rst`). Open: the release
+2.0 build from one commit with `make signoff`, `make release` and `make
+handoff`; mutants 28 and 109 stay misses of the bench (28 fails a slot
+proof that the sign-off command does not read, and the whole-core proof
+for 109 was undecided after 1,200 s).
 
 The RTL is frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
 sign-off goals in `signoff/irb_chip.toml`.
 
-The targets of the specification against the measured results are given
-below, from `make signoff` on the clean checkout of commit 9dd6dcb.
+The targets of the specification against the measured results of release
+1.2 are given below, from `make signoff` on the clean checkout of commit
+9dd6dcb, with Liberty 0.1.3.
 "Sign-off run" is the sign-off command's whole run in `make
 signoff-checks` on that build, and "own checks" and "MBIST power" are the
 other two parts of that target, on the same build.
