@@ -330,6 +330,7 @@ shift-hold-cells: $(OWN_ODB)
 
 # Spare cell list for the integration notes, with its ties and placement
 own-spares: $(OWN_ODB)
+	@mkdir -p $(OWN_OUT)
 	$(OWN_ROAD) scripts/spare_cells.py --odb $< --csv $(OWN_OUT)/spare_cells.csv
 
 # Utilization, pads, macros, layers and chains; vars.sh is read as it

@@ -116,9 +116,11 @@ A spare clock pin moved to another group's tie         ``check_placed.tcl``: the
 4. Open
 =======
 
-The sign-off command has no fault entry for the spare list, so its
-failure on a bad input was shown by hand and not in each sign-off run.
-Once a change puts a spare to use, ``spare_cells.py`` fails on it (its
+The sign-off configuration now plants the rewired input as the fault
+``spare_input_rewired`` against ``make own-spares``. That entry was run by
+hand on the placed test database (the fault script, then the target,
+which printed ``spare_cells: FAIL (1 of the checks above)``), and not yet
+by a sign-off run, since no final database with spares exists. Once a change puts a spare to use, ``spare_cells.py`` fails on it (its
 input is no longer on a tie), so a change must rename the spares that it
 uses. One group per tile takes 16 of the 24 groups, so only eight follow
 the logic density.

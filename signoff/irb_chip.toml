@@ -189,6 +189,14 @@ command = "make own-tm2_spacing FLOW_VARIANT=$variant OWN_STAGE=5_1_grt"
 says    = "check_tm2_spacing: FAIL 1 marker"
 needs   = ["build/flow/results/ihp-sg13g2/irb_chip/$variant/5_1_grt.odb"]
 
+# Spare cells
+[[fault]]
+name    = "spare_input_rewired"
+build   = "openroad -python -exit -no_init -threads 1 tests/faults/spare_input_rewired.py --odb build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.odb"
+command = "make own-spares FLOW_VARIANT=$variant"
+says    = "spare_cells: FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/irb_chip/$variant/6_final.odb"]
+
 # Floorplan
 [[fault]]
 name    = "cell_in_keepout"

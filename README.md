@@ -131,7 +131,7 @@ only SIGNOFF PASS signs the design off. It also needs OpenROAD-flow-scripts
 (`FLOW_HOME`, default `/opt/orfs/flow`) with OpenROAD and Yosys, the IHP
 SG13G2 kit (`PDK_ROOT`, default `/opt/pdk`), Verilator, Icarus Verilog 13
 (for the own netlist checks), KLayout, ImageMagick's `convert`, Python 3,
-and SymbiYosys with `yosys-abc` for `make proofs`. The hand-off read-back
+and SymbiYosys with `yosys-abc` and Yices for `make proofs`. The hand-off read-back
 uses OpenSTA (`sta`).
 
 ## Test
