@@ -133,6 +133,21 @@ stopped, so its extracted slack is not known. The ECO rounds of release
 1.2 recovered from -2.55 ns on the extracted routes to +0.057 ns, so these
 figures alone do not decide whether 0.1.4 closes.
 
+Detailed routing was slower in both builds. In the build of commit
+601de4a at 12 threads, the first detailed route took 2,349 s and ended
+at 4 violations after 64 iterations, where release 1.2's whole routing
+stage took 38 minutes. The second detailed route, after the antenna
+repair (77 violations), stood at about 100 violations from its fifth
+iteration on, as the first build's had. Its markers lie over the record
+memory, between x = 750 and 950 um and y = 600 and 700 um: shorts and
+spacing on Metal4, Metal5 and TopMetal1 between history memory data nets
+(``u_core.u_hist.memory_dout[37]``, ``[39]``) and other signal nets, and
+against the VSS and VDD stripes of the memory's grid. The first build's
+last marker was a short to VDD in the same area. The first build was
+stopped in that route, and the second was still in it when this record
+was written, so neither had reached the ECO rounds, and no extracted
+slack at 0.1.4 is known.
+
 6. Not checked
 ==============
 

@@ -59,8 +59,12 @@ part with its run record:
   hold of its reset state after a `trst_n` release with TMS high, and a
   slot claim property that fails on mutant 28 (`tests/proofs/README.rst`).
 
-No layout at 0.1.4 has been routed and signed off yet. The state of the
-first builds is in the run table (`runs/README.rst`). Open: the release
+No layout at 0.1.4 has been routed and signed off yet. The first two
+builds closed setup after the clock tree, read -1.91 and -1.10 ns after
+the full global route, and their detailed routes stood at about 100
+markers over the record memory after the antenna repair, so neither
+reached the ECO rounds (run record *Release 1.2 layout timed with Liberty
+0.1.4*, section 5, and the run table in `runs/README.rst`). Open: the release
 2.0 build from one commit with `make signoff`, `make release` and `make
 handoff`; mutants 28 and 109 stay misses of the bench (28 fails a slot
 proof that the sign-off command does not read, and the whole-core proof
