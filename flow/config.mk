@@ -153,6 +153,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(IRB_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(IRB_FLOW)/repair_global.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 
+# The global router's cell: 15 Metal3 pitches. flow/floorplan.py puts the
+# inner macros' pin edges on its lines (GCELL there), and
+# flow/macro_edges.tcl closes Metal4 and Metal5 out to them.
+export IRB_GCELL = 7.2
+
 # The stock repair at global route would pad the video outputs for hold
 # against a vout_clk latency that mixes the corners, so the hook repairs
 # with those outputs left out.
@@ -200,7 +205,7 @@ $(IRB_RESULTS)/4_1_cts.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/repair_
                              $(IRB_FLOW)/shift_hold_report.tcl $(IRB_CONSTRAINTS)/irb_chip_flow.sdc
 $(IRB_RESULTS)/5_1_grt.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/repair_global.tcl $(IRB_FLOW)/connect_supplies.tcl \
                              $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl \
-                             $(IRB_FLOW)/strap_keepaway.tcl \
+                             $(IRB_FLOW)/strap_keepaway.tcl $(IRB_FLOW)/macro_edges.tcl \
                              $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl
 $(IRB_RESULTS)/5_2_route.odb: $(IRB_FLOW)/route_clock_rules.tcl
 $(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/spef_check.tcl \
@@ -212,7 +217,7 @@ $(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/sp
                                  $(IRB_FLOW)/extract_routed.tcl \
                                  $(IRB_FLOW)/shift_hold.tcl $(IRB_FLOW)/shift_hold_report.tcl \
                                  $(IRB_FLOW)/route_layers.tcl $(IRB_FLOW)/keepout_layers.tcl \
-                                 $(IRB_FLOW)/strap_keepaway.tcl
+                                 $(IRB_FLOW)/strap_keepaway.tcl $(IRB_FLOW)/macro_edges.tcl
 $(IRB_RESULTS)/6_1_fill.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/spef_check.tcl \
                              $(IRB_FLOW)/repair_filled.tcl $(IRB_FLOW)/repair_routed.tcl \
                              $(IRB_FLOW)/wire_scale.tcl $(IRB_FLOW)/weak_drivers.tcl \

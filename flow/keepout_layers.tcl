@@ -29,6 +29,21 @@ foreach obstruction [$block getObstructions] {
   if { [[$box getTechLayer] getName] ne "Metal5" } {
     continue
   }
+  # Only the keep-out, which is closed from Metal1 up: the Metal4 and
+  # Metal5 closures over the inner SRAMs (macro_edges.tcl) stay below
+  # TopMetal1, which their crossings need.
+  set from_metal1 0
+  foreach other [$block getObstructions] {
+    set other_box [$other getBBox]
+    if { [[$other_box getTechLayer] getName] eq "Metal1" && [$other_box xMin] == [$box xMin] \
+           && [$other_box yMin] == [$box yMin] && [$other_box xMax] == [$box xMax] \
+           && [$other_box yMax] == [$box yMax] } {
+      set from_metal1 1
+    }
+  }
+  if { !$from_metal1 } {
+    continue
+  }
   foreach layer $signal_layers {
     set closed 0
     foreach other [$block getObstructions] {

@@ -14,11 +14,23 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 
+# TopMetal1 tracks at its wire pitch
+# The platform lays TopMetal1 tracks 2.28 um apart, while a wire needs its
+# width and spacing of 1.64 um each (3.28 um), so only every other track
+# holds a wire, and two full gcells side by side hold three wires where the
+# global router counts four. Over the record memory at Liberty 0.1.4 the
+# router had two crossings in each of several neighbouring gcells, and the
+# detailed router left shorts between them on TopMetal1. At 3.28 um every
+# track holds a wire, and a gcell counts the two or three that fit.
+odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer TopMetal1]]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
 # Signal layers
 set top_layer $::env(IRB_TOP_SIGNAL_LAYER)
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 source $::env(IRB_FLOW)/keepout_layers.tcl
 source $::env(IRB_FLOW)/strap_keepaway.tcl
+source $::env(IRB_FLOW)/macro_edges.tcl
 
 # Capacity held back
 # Metal2 carries most pin access, so the global router leaves most of it to
@@ -30,16 +42,12 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 
-# TopMetal1 tracks lie 2.28 um apart, while a wire needs its width and
-# spacing of 1.64 um each (3.28 um): a gcell of 7.2 um holds three tracks
-# but two wires. Counting three, the global router put more crossings over
-# the SRAMs, where TopMetal1 is the only vertical layer, than fit, and the
-# detailed router ran nets up and down across the macro grid on Metal5
-# instead (shorts to its stripes over the record memory, which held it for
-# over 60 passes). The router rounds each gcell's capacity down, so 0.33
-# leaves two tracks a gcell, the wires that fit. At 0.35 it left one: the
-# long nets moved onto the thinner layers, with 7% more wire and -2.24 ns
-# against -0.98 ns after the full global route. An adjustment by region
-# over the SRAMs alone read over 14 million TopMetal1 resources, a wrapped
-# count, and is not used. TopMetal2's tracks lie at its width and spacing.
-set_global_routing_layer_adjustment TopMetal1 0.33
+# TopMetal1 counts the wires that fit at its wire pitch (above), with
+# nothing held back. Earlier, on the platform's 2.28 um tracks, 0.33 left
+# two tracks of three a gcell, the most that fit in one gcell alone; at
+# 0.35 it left one, the long nets moved onto the thinner layers, with 7%
+# more wire and -2.24 ns against -0.98 ns after the full global route. An
+# adjustment by region over the SRAMs alone read over 14 million TopMetal1
+# resources, a wrapped count, and is not used. TopMetal2's tracks lie at
+# its width and spacing.
+set_global_routing_layer_adjustment TopMetal1 0.0

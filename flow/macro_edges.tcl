@@ -1,0 +1,94 @@
+# ---------------------------------------------------------------------------
+# macro_edges.tcl  Metal4 and Metal5 closed over the inner SRAMs
+# ---------------------------------------------------------------------------
+
+# An SRAM inside the core (the descriptor, bitmap, record and priority
+# memories) has logic on both of its long sides, and nets cross it on
+# TopMetal1, the one vertical signal layer above its Metal4 supply pins.
+# Each crossing drops to Metal4 beside the macro. The global router counts
+# capacity on the edges between its 7.2 um cells, so it placed those drops
+# in the cell row that the macro's far edge cuts: the record memory's
+# south edge lies 0.72 um above a cell line, and the detailed router, with
+# no room for a TopVia1 and a Via4 in that strip, ran the nets over the
+# macro on Metal4 and Metal5 between its supply pins and the macro grid's
+# straps. Both builds at Liberty 0.1.4 stalled there at about 90 shorts
+# and spacing markers.
+#
+# Metal4 and Metal5 are closed over each inner SRAM. On its far side the
+# closure reaches out to the next cell line, so that the global router
+# finds no capacity for a drop in the cut cell row and places it in the
+# free row beyond. On its pin side the closure stops at the cell line
+# inside the pin edge (the floorplan puts that edge within a track of a
+# line), so the pins' row stays open. The macro's own Metal2 and Metal3
+# obstructions already cover it. Sourcing this again adds nothing.
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set gcell [expr { round($::env(IRB_GCELL) * $dbu) }]
+# On a routed database (the ECO rounds) the router's grid is at hand
+set grid [$block getGCellGrid]
+if { $grid ne "NULL" } {
+  set lines [$grid getGridY]
+  if { [llength $lines] > 2 && [lindex $lines 2] - [lindex $lines 1] != $gcell } {
+    error "macro_edges: global routing cell [expr { ([lindex $lines 2] - [lindex $lines 1]) / double($dbu) }] um, IRB_GCELL $::env(IRB_GCELL) um"
+  }
+}
+set core [$block getCoreArea]
+set layers [list [$tech findLayer Metal4] [$tech findLayer Metal5]]
+
+set existing [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  dict set existing [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+}
+
+set closed 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set y1 [$box yMin]
+  set y2 [$box yMax]
+  # Rows on the core's edges have logic on one side only
+  if { $y1 < [$core yMin] + $gcell || $y2 > [$core yMax] - $gcell } {
+    continue
+  }
+  # The pin edge is the one nearer the signal pins' mean height
+  set sum 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set sum [expr { $sum + ([$pin yMin] + [$pin yMax]) / 2.0 }]
+    incr count
+  }
+  if { $count == 0 } {
+    error "macro_edges: [$inst getName] has no signal pins"
+  }
+  if { $sum / $count < ($y1 + $y2) / 2.0 } {
+    set low [expr { int(ceil(double($y1) / $gcell)) * $gcell }]
+    set high [expr { int(ceil(double($y2) / $gcell)) * $gcell }]
+  } else {
+    set low [expr { int(floor(double($y1) / $gcell)) * $gcell }]
+    set high [expr { int(floor(double($y2) / $gcell)) * $gcell }]
+  }
+  foreach layer $layers {
+    set key [list [$layer getName] [$box xMin] $low [$box xMax] $high]
+    if { [dict exists $existing $key] } {
+      continue
+    }
+    dict set existing $key 1
+    odb::dbObstruction_create $block $layer [$box xMin] $low [$box xMax] $high
+  }
+  incr closed
+  puts [format "Macro edges: %s closed on Metal4 and Metal5 from y %.2f to %.2f (macro %.2f to %.2f)" \
+          [$inst getName] [expr { $low / double($dbu) }] [expr { $high / double($dbu) }] \
+          [expr { $y1 / double($dbu) }] [expr { $y2 / double($dbu) }]]
+}
+if { $closed == 0 } {
+  error "macro_edges: no inner SRAM found"
+}
