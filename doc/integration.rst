@@ -618,7 +618,10 @@ signed off (section 2.3). What stays open or unchecked is listed below.
 - The views of release 1.2 are timed with the flow platform's standard
   cell Liberty (revision 0.1.3), as its sign-off is. The kit's revision
   0.1.4 gives -0.163 ns at the slow corner on the same layout. The flow on
-  main reads 0.1.4, and release 2.0, built with it, is not yet signed off.
+  main reads 0.1.4, and release 2.0, built with it, is not yet signed off:
+  its detailed routes leave markers over the record memory, which closes
+  784 um of the south history row's pin channel (run record *Detailed
+  routing over the inner SRAMs at Liberty 0.1.4*).
 - E1, E2 and the ``rst_n`` part of E5 and E6, and the flow-only F1 and
   F3 have no proof or assertion (section 2.5.5). The ``trst_n`` proof
   needs ``tms`` high at the release, which the interface specification

@@ -64,8 +64,13 @@ the flow of commit 3c6eea9 without the spare cells, stopped in detailed
 routing. The row of commit 7e31282 is the first build with the spare
 cells, which stopped at the first global route, and the rows of commit
 601de4a are the build with the macro pin edges on the global routing grid,
-from a clean build folder. Their global route rows are the slack after
-the full route that follows the repair. Cell area counts
+from a clean build folder. The rows of commit aaf0acc are the first try
+of release 2.0, ``make signoff`` from a clean checkout with Metal4 and
+Metal5 closed over the inner SRAMs and TopMetal1 tracks at its wire pitch;
+its route row gives the markers of the second detailed route (after the
+antenna repair) in its last passes, and the run was still routing when the
+row was written. Their global route rows are the slack after the full
+route that follows the repair. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
 below each run give the detail.
@@ -145,4 +150,8 @@ dd2a1d2   24       release       +0.057    0          +0.046    0         0     
 601de4a   24       placement     +0.040    0          -0.609    n/a       n/a    n/a          ``pin_edge.rst``
 601de4a   24       clock tree    +0.044    0          +0.044    n/a       n/a    n/a          ``pin_edge.rst``
 601de4a   24       global route  -1.100    -45.84     n/a       0         n/a    n/a          ``pin_edge.rst``
+aaf0acc   24       placement     +0.040    0          -0.609    n/a       n/a    n/a          ``sram_edges.rst``
+aaf0acc   24       clock tree    +0.044    0          +0.044    n/a       n/a    n/a          ``sram_edges.rst``
+aaf0acc   24       global route  -0.060    -0.11      n/a       0         n/a    n/a          ``sram_edges.rst``
+aaf0acc   24       route         n/a       n/a        n/a       0         15     n/a          ``sram_edges.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

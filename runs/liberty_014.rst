@@ -148,6 +148,9 @@ stopped in that route, and the second was still in it when this record
 was written, so neither had reached the ECO rounds, and no extracted
 slack at 0.1.4 is known.
 
+The cause and the next build are in run record *Detailed routing over the
+inner SRAMs at Liberty 0.1.4*.
+
 6. Not checked
 ==============
 

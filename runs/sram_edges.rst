@@ -1,0 +1,184 @@
+.. ===========================================================================
+.. sram_edges.rst  Detailed routing over the inner SRAMs at Liberty 0.1.4
+.. ===========================================================================
+
+=====================================================
+Detailed routing over the inner SRAMs at Liberty 0.1.4
+=====================================================
+
+1. Cause
+========
+
+Both builds at Liberty 0.1.4 stalled in detailed routing over the record
+memory (run record *Release 1.2 layout timed with Liberty 0.1.4*, section
+5). The build of commit 601de4a, at 12 threads:
+
+.. code-block:: text
+
+   first detailed route    64 iterations, 2,349 s, 4 markers left
+   antenna repair          77 violations
+   second detailed route   87 to 91 markers from its 5th iteration on
+
+Release 1.2's first detailed route ended at 0 markers after 12 iterations.
+The 87 markers of the last report written (``5_route_drc.rpt-15.rpt``)
+all lie over ``u_core.u_trk.u_rec_mem.u_ram`` (x 396.84 to 1,181.32 um,
+y 619.92 to 684.28 um), between x 775 and 956 um:
+
+.. code-block:: text
+
+   Metal4     37 shorts, 3 spacing             against the memory's supply pins
+                                               and obstructions
+   Via4       5 cut spacing                    against the supply
+   Metal5     2 shorts, 10 spacing, 1 recheck  11 against the macro grid's straps
+   TopMetal1  18 shorts, 11 spacing            all between signal nets
+
+The nets are history memory
+data (``u_core.u_hist.memory_dout[36]``, ``[37]``, ``[39]``, ``[92]``,
+``[93]``), repair buffer nets and one clock leaf net.
+
+The record memory stands between the pin edge of the south history row
+(y 554.22 um) and the middle band. Nets from the 60 um channel below it
+cross it on TopMetal1, the one vertical layer that the macro leaves open,
+and drop to Metal4 beside it. Two things in the global route's guides of
+that build (``5_1_grt.odb``) do not fit the detailed router:
+
+- The drops at the memory's far (south) edge. The floorplan had put its
+  pin edge (north, 684.28 um) within a track of a global routing cell line
+  (run record *Macro pin edges on the global routing grid*), which put its
+  south edge 0.72 um above the line at 619.2 um. The global router counts
+  capacity on the edges between cells, so it saw Metal4 and Metal5 open in
+  the cell row from 619.2 to 626.4 um and placed drops there, such as the
+  guide of ``net21354`` (Metal4 from 604.8 to 626.4 um, Metal5 and
+  TopMetal1 from 619.2 um). A TopVia1 and a Via4 do not fit in the 0.72 um
+  strip, so the detailed router placed them over the macro, against its
+  supply pins, and from there ran nets on Metal4 and Metal5 between the
+  pins and straps.
+- The TopMetal1 count. The platform's TopMetal1 tracks lie 2.28 um apart,
+  while a wire needs its width and spacing of 1.64 um each (3.28 um), and
+  the flow's adjustment of 0.33 let each 7.2 um gcell carry two wires (run
+  record *TopMetal1 capacity over the SRAMs*). That holds for one gcell
+  alone, but two neighbouring gcells of two wires each need four tracks
+  apart by at least one, which 2.28 um tracks give only where the pattern
+  happens to line up. Across the middle of the record memory the guides
+  have two TopMetal1 crossings in neighbouring gcells at x 892.8 and
+  900.0 um, and at 943.2 and 950.4 um; the TopMetal1 markers lie at x 901,
+  917 and 948 um.
+
+The 0.1.4 netlist has more of this traffic: 615 cells in the channel below
+the record memory and 199 nets from there to above it, against 555 and 178
+in release 1.2's global route. Release 1.2's record memory stood 5.46 um
+lower (south edge 2.46 um into its cell row), and the first 0.1.4 build,
+with that position, stalled at the same spot.
+
+2. Change
+=========
+
+Commit aaf0acc changes the routing layers that the global route stage
+sets (``flow/route_layers.tcl``), which the ECO rounds read again:
+
+- ``flow/macro_edges.tcl`` closes Metal4 and Metal5 by routing
+  obstructions over each SRAM inside the core (descriptor, bitmap, record
+  and priority memories), found by query: from the cell line just inside
+  its pin edge to the cell line beyond its far edge. The global router
+  then has no capacity for a drop in the cut cell row and places it in the
+  free row beyond, and the detailed router cannot run nets between the
+  macro's supply pins and straps. TopMetal1 and TopMetal2 stay open over
+  the macros, and the pins' cell row stays open.
+- TopMetal1 tracks are laid at 3.28 um, its wire pitch, so that every
+  track holds a wire, and the layer adjustment of 0.33 is dropped. A gcell
+  then counts the two or three wires that fit. The global router's
+  TopMetal1 resources came to 115,977, against 113,502 with the old
+  setting in release 1.2.
+- ``flow/keepout_layers.tcl`` repeats on TopMetal1 and TopMetal2 only the
+  Metal5 obstructions that also close Metal1 (the process-monitor
+  keep-out), not the new closures.
+
+The history rows on the core's north and south edges are left as they
+were: their far edges face the core's edge, and pad nets cross them.
+
+3. Run
+======
+
+Commit aaf0acc was cloned into an empty folder with ``build/`` a link to
+an empty cache folder, and ``make signoff SIGNOFF_CORES=12
+SIGNOFF_CAPTURE_JOBS=8`` started at 20:13:02 UTC, as the first try of
+release 2.0 from one commit. Up to the clock tree its stages gave the
+figures of commit 601de4a (same flow). Slow corner, func mode, the
+flow's constraints:
+
+==========================  ============  ============  ============
+Stage                       Release 1.2   601de4a       aaf0acc
+                            (0.1.3)
+==========================  ============  ============  ============
+Placement, setup            -0.058 ns     +0.040 ns     +0.040 ns
+Clock tree, setup           +0.016 ns     +0.044 ns     +0.044 ns
+Clock tree, hold (fast)     +0.047 ns     +0.044 ns     +0.044 ns
+TopMetal1 resources         113,502       not kept      115,977
+First global route          0 over        0 over        0 over
+Global route, repair end    +0.087 ns     -0.026 ns     +0.089 ns
+Setup repair time           500 s         839 s         314 s
+Full route, setup           -0.710 ns     -1.100 ns     -0.060 ns
+Full route, setup TNS       -5.40 ns      -45.84 ns     -0.11 ns
+First detailed route        0 markers,    4 markers,    4 markers,
+                            12 passes     64 passes,    55 passes,
+                                          2,349 s       3,341 s
+Antenna violations after    51            77            72
+Second detailed route       0 markers     87 to 91,     13 to 15 at
+                                          stopped       its 60th pass
+==========================  ============  ============  ============
+
+The full route after the repairs read 1.04 ns better than the build of
+601de4a and 0.65 ns better than release 1.2. Both changes came in this
+one run, so the gain is not split between them; the global router's wire
+on TopMetal1 and the nets' detours were not compared.
+
+The first detailed route ended at 4 markers on two nets, each a Metal4
+short straight across the record memory, through the new closure and
+over one of the memory's VSS pins: the router, unable to finish those nets
+within their guides, ran them over the memory. Each joins the channel
+below the memory to cells above it. ``net22703`` runs
+from a scan shift hold delay cell that the legalizer put in the channel
+(``hold22704``, at y 607 um) to ``u_core.claim_pri[7]_reg/SCD`` at y
+717 um; ``net20936`` runs from a buffer at y 697 um to five loads, two of
+them in the channel at y 606 and 607 um.
+
+The second detailed route, after 129 diodes for 72 antenna violations,
+went from 80 markers to between 13 and 107 and stood at 13 to 15 in its
+last passes, all over the record memory: Metal4 shorts across it of
+net22703, net20936 and history memory data ``[39]`` and ``[94]``, and one
+TopMetal1 short between ``u_core.u_trk.rec_dout[28]`` and
+``u_core.u_trk.spawn_record_word[33]``. The run was still in the route
+stage when this record was written.
+
+4. Findings
+===========
+
+The closure and the TopMetal1 tracks took the marker count after the
+antenna repair from about 90 to about 15 and the full route's setup
+from -1.10 to -0.06 ns, but did not route the record memory's crossings
+clean. A reading of the global route of this run (``5_1_grt.odb``):
+
+- 192 nets join cells in the 60 um channel below the record memory to
+  cells above it (199 in the build of 601de4a, 178 in release 1.2), and
+  72 of them cross the memory's middle on TopMetal1; the others run east
+  along the channel and round the memory's east end. The TopMetal1
+  crossings are not the limit on their own (about 190 tracks clear of the
+  supply straps over the memory's width), but they gather: gcells at x
+  792, 900 and 972 um carry three each.
+- Of the 618 cells in the channel, 212 sit on a history memory pin net,
+  and moving any of the others above the memory would save about 4
+  crossings. The crossings are thus set by the floorplan, the record
+  memory standing across 784 um of the south history row's pin channel,
+  not by the placer.
+- The global router still places some drops to TopMetal1 in the cell row
+  that the record memory's south edge cuts (the guide of net22703 starts
+  its TopMetal1 at y 619.2 um), since a via needs no edge capacity and the
+  closure halves the Metal4 edge into that row rather than closing it.
+  The detailed router then meets the closure there.
+
+The next attempt goes to the floorplan: a record memory that no longer
+closes the south history row's pin channel for 784 um (for example, turned
+against the west core edge with its pins toward the middle band, or
+centred on the row so that the channel opens at both ends), judged by the
+crossing count and the TopMetal1 guides at global route before a detailed
+route is started.

@@ -59,16 +59,28 @@ part with its run record:
   hold of its reset state after a `trst_n` release with TMS high, and a
   slot claim property that fails on mutant 28 (`tests/proofs/README.rst`).
 
-No layout at 0.1.4 has been routed and signed off yet. The first two
-builds closed setup after the clock tree, read -1.91 and -1.10 ns after
-the full global route, and their detailed routes stood at about 100
-markers over the record memory after the antenna repair, so neither
-reached the ECO rounds (run record *Release 1.2 layout timed with Liberty
-0.1.4*, section 5, and the run table in `runs/README.rst`). Open: the release
-2.0 build from one commit with `make signoff`, `make release` and `make
-handoff`; mutants 28 and 109 stay misses of the bench (28 fails a slot
-proof that the sign-off command does not read, and the whole-core proof
-for 109 was undecided after 1,200 s).
+- Metal4 and Metal5 are closed over the four SRAMs inside the core out to
+  the global routing cell line beyond their far edge, and TopMetal1 tracks
+  lie at its 3.28 um wire pitch (run record *Detailed routing over the
+  inner SRAMs at Liberty 0.1.4*).
+
+No layout at 0.1.4 has been routed clean or signed off yet. The first two
+builds read -1.91 and -1.10 ns after the full global route and stood at
+about 100 router markers over the record memory after the antenna repair.
+The first try of release 2.0, `make signoff` from a clean checkout of
+commit aaf0acc (started 20:13 UTC on 28 December 2026), read -0.06 ns
+(TNS -0.11 ns) after the full global route, its first detailed route
+ended at 4 markers and its second, after the antenna repair, at 13 to 15,
+all over the record memory; it was still in the route stage when this
+status was written, so its ECO rounds, final database and sign-off are not
+known. The cause found is the floorplan: the record memory closes 784 um
+of the south history row's pin channel, and 192 nets cross it (run record
+*Detailed routing over the inner SRAMs at Liberty 0.1.4*, section 4). Open:
+a floorplan in which the record memory does not close that channel, then
+the release 2.0 build from one commit with `make signoff`, `make release`
+and `make handoff`; mutants 28 and 109 stay misses of the bench (28 fails
+a slot proof that the sign-off command does not read, and the whole-core
+proof for 109 was undecided after 1,200 s).
 
 The RTL is frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
@@ -123,7 +135,8 @@ buffers, `runs/eco_leftovers.rst` for the ECO's antenna, marker and load changes
 `runs/release_1_1.rst` for the release of this layout,
 `runs/release_1_0.rst` for the first release, `runs/corner_rc.rst` for the corner
 capacitance, detour and clock slew changes, `runs/sram_crossing.rst`
-for TopMetal1's capacity over the SRAMs, `runs/eco_repair.rst` for the routed ECO,
+for TopMetal1's capacity over the SRAMs, `runs/sram_edges.rst` for the
+routing over the inner SRAMs at Liberty 0.1.4, `runs/eco_repair.rst` for the routed ECO,
 `runs/closure.rst` for the closure layouts and their timing, `runs/signoff_first.rst`
 for the first layout, `runs/fill_density.rst`, `runs/scan_capture.rst`,
 `runs/mbist_gate.rst` and `runs/handoff.rst`.
