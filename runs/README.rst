@@ -67,9 +67,9 @@ cells, which stopped at the first global route, and the rows of commit
 from a clean build folder. The rows of commit aaf0acc are the first try
 of release 2.0, ``make signoff`` from a clean checkout with Metal4 and
 Metal5 closed over the inner SRAMs and TopMetal1 tracks at its wire pitch;
-its route row gives the markers of the second detailed route (after the
-antenna repair) in its last passes, and the run was still routing when the
-row was written. Their global route rows are the slack after the full
+its route row gives the markers of the third detailed route (after the
+second antenna repair), and the run was still routing when the row was
+written. Their global route rows are the slack after the full
 route that follows the repair. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
@@ -153,5 +153,5 @@ dd2a1d2   24       release       +0.057    0          +0.046    0         0     
 aaf0acc   24       placement     +0.040    0          -0.609    n/a       n/a    n/a          ``sram_edges.rst``
 aaf0acc   24       clock tree    +0.044    0          +0.044    n/a       n/a    n/a          ``sram_edges.rst``
 aaf0acc   24       global route  -0.060    -0.11      n/a       0         n/a    n/a          ``sram_edges.rst``
-aaf0acc   24       route         n/a       n/a        n/a       0         15     n/a          ``sram_edges.rst``
+aaf0acc   24       route         n/a       n/a        n/a       0         20     n/a          ``sram_edges.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

@@ -2,9 +2,9 @@
 .. liberty_014.rst  Release 1.2 layout timed with Liberty 0.1.4
 .. ===========================================================================
 
-==========================================
+===========================================
 Release 1.2 layout timed with Liberty 0.1.4
-==========================================
+===========================================
 
 Release 1.2 was closed and signed off with the flow platform's standard
 cell Liberty, revision 0.1.3 (June 2025). The kit carries revision 0.1.4

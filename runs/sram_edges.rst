@@ -2,9 +2,9 @@
 .. sram_edges.rst  Detailed routing over the inner SRAMs at Liberty 0.1.4
 .. ===========================================================================
 
-=====================================================
+======================================================
 Detailed routing over the inner SRAMs at Liberty 0.1.4
-=====================================================
+======================================================
 
 1. Cause
 ========
@@ -123,8 +123,10 @@ First detailed route        0 markers,    4 markers,    4 markers,
                             12 passes     64 passes,    55 passes,
                                           2,349 s       3,341 s
 Antenna violations after    51            77            72
-Second detailed route       0 markers     87 to 91,     13 to 15 at
-                                          stopped       its 60th pass
+Second detailed route       0 markers     87 to 91,     13 after
+                                          stopped       60 passes
+Antenna, then third route   4, then 0     n/a           6, then 20
+                                                        after 53 passes
 ==========================  ============  ============  ============
 
 The full route after the repairs read 1.04 ns better than the build of
@@ -147,8 +149,13 @@ went from 80 markers to between 13 and 107 and stood at 13 to 15 in its
 last passes, all over the record memory: Metal4 shorts across it of
 net22703, net20936 and history memory data ``[39]`` and ``[94]``, and one
 TopMetal1 short between ``u_core.u_trk.rec_dout[28]`` and
-``u_core.u_trk.spawn_record_word[33]``. The run was still in the route
-stage when this record was written.
+``u_core.u_trk.spawn_record_word[33]``. The route stage then found 6
+antenna violations, inserted 9 diodes, and its third detailed route ended
+at 20 markers after 53 passes; after 1 more antenna violation and 1 diode
+a fourth detailed route was running at 01:05 UTC on 29 December, when
+this record was written. The run cannot reach its ECO rounds, final
+database and sign-off within this working session, and it is not a
+release.
 
 4. Findings
 ===========
@@ -176,9 +183,50 @@ clean. A reading of the global route of this run (``5_1_grt.odb``):
   closure halves the Metal4 edge into that row rather than closing it.
   The detailed router then meets the closure there.
 
-The next attempt goes to the floorplan: a record memory that no longer
-closes the south history row's pin channel for 784 um (for example, turned
-against the west core edge with its pins toward the middle band, or
-centred on the row so that the channel opens at both ends), judged by the
-crossing count and the TopMetal1 guides at global route before a detailed
-route is started.
+5. Record memory turned against the west edge
+=============================================
+
+One floorplan that opens the channel was tried up to global route on the
+synthesis of the run above, in a scratch copy of commit 2f26188 that is
+not committed: the record memory turned by 90 degrees (R90) against the
+west core edge, at x 362.88 um and y 614.04 to 1,398.52 um, its pins
+toward the middle band, and the south tier left empty. Slow corner, func
+mode, the flow's constraints, 3 threads at low priority beside the run
+above:
+
+==========================  ============  ============
+Stage                       aaf0acc       R90 record
+                                          memory
+==========================  ============  ============
+Placement, setup            +0.040 ns     +0.031 ns
+Clock tree, setup           +0.044 ns     -0.841 ns
+Clock tree, hold (fast)     +0.044 ns     +0.042 ns
+First global route          0 over        0 over
+Global route, repair end    +0.089 ns     -0.670 ns
+Setup repair time           314 s         1,064 s
+Full route, setup           -0.060 ns     -1.070 ns
+Full route, setup TNS       -0.11 ns      -18.96 ns
+==========================  ============  ============
+
+The turned memory's pins were all reached by the router's pin access, and
+the first global route had no overflow. Its power grid was inserted by the
+same macro grid (Metal5 straps, which run along the turned memory's Metal4
+supply pins instead of across them), and whether that grid joins the
+memory's supply was not checked. Setup after the clock tree and at global
+route came out about 0.9 ns worse, on the association array's claim path
+(``gen_slot[0]`` ``claim_arrival[0]`` to ``gen_slot[22]`` ``centre``), a
+path that does not touch the record memory: the logic of the middle band
+moved with the narrower band. The run was stopped after its global route,
+so its detailed route is not known.
+
+6. Next
+=======
+
+The record memory stays the limit of routing at Liberty 0.1.4. Turned
+against the west edge it routes globally without overflow but costs about
+1 ns of setup on the claim path, and its power grid would need straps
+across its turned supply pins. Other floorplans not yet tried: the record
+memory centred on the south row, so that the channel opens at both ends,
+and a south channel widened beyond 60 um. Each is to be judged by the
+crossing count, the TopMetal1 guides and the setup at global route before
+a detailed route is started.

@@ -70,9 +70,9 @@ about 100 router markers over the record memory after the antenna repair.
 The first try of release 2.0, `make signoff` from a clean checkout of
 commit aaf0acc (started 20:13 UTC on 28 December 2026), read -0.06 ns
 (TNS -0.11 ns) after the full global route, its first detailed route
-ended at 4 markers and its second, after the antenna repair, at 13 to 15,
-all over the record memory; it was still in the route stage when this
-status was written, so its ECO rounds, final database and sign-off are not
+ended at 4 markers, its second, after the antenna repair, at 13 and its
+third at 20, all over the record memory; it was still in the route stage
+when this status was written, so its ECO rounds, final database and sign-off are not
 known. The cause found is the floorplan: the record memory closes 784 um
 of the south history row's pin channel, and 192 nets cross it (run record
 *Detailed routing over the inner SRAMs at Liberty 0.1.4*, section 4). Open:
