@@ -384,13 +384,11 @@ one that covers part of them only.
   edge from the release on, the TAP's state, instruction, shift and mode
   registers and ``tdo`` hold their reset values whatever the release's
   alignment to ``tck``, and that the done synchronizer's second stage and
-  the result registers keep theirs at the first edge after it. The bound
-  on skew between the TAP's flip-flops rests on E5's 8.51 ns against the
-  50 ns ``tck`` period and is not proven. The interface specification
-  lets an access start on the first ``tck`` cycle after ``trst_n`` rises
-  without asking for ``tms`` high, so with ``tms`` low at an edge that
-  races the release the TAP can end one state behind. A board should hold
-  ``tms`` high for one ``tck`` cycle after the release.
+  the result registers keep theirs at the first edge after it. With ``tms``
+  low, the TAP rests instead on the release time that the interface
+  specification asks of the board (section 6), which leaves more than E5's
+  8.51 ns before the next rising edge, so no edge races the release. That
+  bound on the skew between the TAP's flip-flops is not proven.
 - F1 and F3 on the test pins into ``clk`` registers, in the flow's
   constraints only.
 
@@ -508,7 +506,8 @@ stand within 300 ps of their mean arrival.
 After power-up, ``rst_n`` must be held low for at least four cycles of the
 slower of ``clk`` and ``smp_clk`` (80 ns with ``smp_clk`` at 50 MHz), with
 both clocks running. ``trst_n`` must be held low for at least one ``tck``
-cycle (50 ns at 20 MHz). After ``rst_n`` rises, the ``clk`` domain leaves
+cycle (50 ns at 20 MHz) and released as the interface specification,
+section 6, requires. After ``rst_n`` rises, the ``clk`` domain leaves
 reset on the second rising edge of ``clk``, and the chip then zero-fills its
 bitmap, histogram and record memories in about 260 core cycles before it
 takes video. Processing starts with the third sweep, once two whole sweeps
@@ -522,9 +521,10 @@ and the time base preset should be written while ``CTRL.TRK_EN`` is 0.
 The SPI port is a mode 0 slave with 24-bit frames. ``spi_sclk`` must stay
 below one sixteenth of the ``clk`` frequency, which is 7.34 MHz at
 117.5 MHz. ``spi_miso`` is valid at most five ``clk`` cycles plus the pad
-delays after the falling edge of ``spi_sclk``. It is driven low while
-``spi_cs_n`` is high, so several slaves on one ``miso`` line need an
-external multiplexer.
+delays after the falling edge of ``spi_sclk``. It is also driven low between
+frames, so several slaves on one ``miso`` line need an external multiplexer.
+The timing of ``spi_cs_n``, ``spi_sclk`` and ``spi_miso`` against ``clk`` is
+given in the interface specification, section 3.1.
 
 8. Power
 ========
@@ -597,9 +597,9 @@ follow DONE by one ``tck`` cycle and the first capture with DONE set can
 still hold the previous run's result. PASS is 1 for a clean run, and the
 FAIL bits name the failing macros. A new
 run needs START to go low and high again. Writing MODE 0 ends MBIST mode,
-and the memory fill follows. The SPI port keeps working during MBIST, and
-``STATUS.VOUT_UNF`` is set after every run that was entered without
-``rst_n``.
+and the memory fill follows. The SPI port keeps working during MBIST. The
+register values in MBIST mode, ``STATUS.VOUT_UNF`` included, are given in the
+interface specification, sections 3.2 and 6.
 
 10. Open items
 ==============
@@ -624,8 +624,9 @@ signed off (section 2.3). What stays open or unchecked is listed below.
   routing over the inner SRAMs at Liberty 0.1.4*).
 - E1, E2 and the ``rst_n`` part of E5 and E6, and the flow-only F1 and
   F3 have no proof or assertion (section 2.5.5). The ``trst_n`` proof
-  needs ``tms`` high at the release, which the interface specification
-  does not ask of the board.
+  needs ``tms`` high at the release, and with ``tms`` low the TAP rests on
+  the release time of the interface specification, section 6, and on E5's
+  unproven bound.
 - The ECO rounds of the flow timed shift-mode hold on parasitics written
   before their clock slew repair added local clock buffers, so 28 shift
   hold delay cells of release 1.2 were sized on stale clock nets. Sign-off

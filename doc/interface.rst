@@ -66,12 +66,16 @@ run faster or slower for longer than the four buffered words allow. A gap in
 ------------
 
 The SPI port is a slave in mode 0: ``spi_mosi`` is sampled on the rising edge
-of ``spi_sclk`` and ``spi_miso`` changes after the falling edge. ``spi_sclk``
-must stay below one sixteenth of the ``clk`` frequency (7.34 MHz at
-117.5 MHz). Each edge of ``spi_sclk`` passes a two-flip-flop synchronizer and
-is detected on ``clk``, so ``spi_miso`` is valid at most five ``clk`` cycles
-plus the pad delays after the falling edge, well inside the half period of
-eight ``clk`` cycles.
+of ``spi_sclk`` and ``spi_miso`` changes after the falling edge. The pins are
+sampled on ``clk`` through two-flip-flop synchronizers, so each level must
+last longer than a ``clk`` period. ``spi_sclk`` must stay below one sixteenth
+of the ``clk`` frequency (7.34 MHz at 117.5 MHz) and must be high and low for
+at least two ``clk`` cycles each. ``spi_cs_n`` must be high for at least two
+``clk`` cycles between frames, must fall at least two ``clk`` cycles before
+the first rising edge of ``spi_sclk``, and must rise at least two ``clk``
+cycles after the 24th. Each edge of ``spi_sclk`` is detected on ``clk``, so
+``spi_miso`` is valid at most five ``clk`` cycles plus the pad delays after
+the falling edge, well inside the half period of eight ``clk`` cycles.
 
 A frame is 24 bits, most significant bit first, while ``spi_cs_n`` is low.
 
@@ -86,17 +90,19 @@ Bits     Content
 A read takes the register's value after the 8th rising edge of ``spi_sclk``
 and shifts it out on ``spi_miso`` from the 8th falling edge on. A write takes
 effect after the 24th rising edge. A frame that ends early, by ``spi_cs_n``
-rising, has no effect. ``spi_miso`` is low while ``spi_cs_n`` is high. While
-``rst_n`` holds the core in reset, the SPI port ignores ``spi_sclk``. A frame
-can begin on the first ``clk`` cycle after the ``clk`` domain leaves reset. A
-fall of ``spi_cs_n`` during the reset counts as a fall in that cycle, so
-``spi_sclk`` must not pulse before it.
+rising, has no effect. ``spi_miso`` is low from three ``clk`` cycles plus the
+pad delays after ``spi_cs_n`` rises until ``spi_cs_n`` falls. While ``rst_n``
+holds the core in reset, the SPI port ignores ``spi_sclk``. A frame can begin
+on the first ``clk`` cycle after the ``clk`` domain leaves reset. A fall of
+``spi_cs_n`` during the reset counts as a fall in that cycle, so ``spi_sclk``
+must not pulse before it.
 
 3.2 Register map
 ----------------
 
-All registers are 16 bits wide. Reads of an unused address return 0, and
-writes to it are ignored. The registers are listed below.
+All registers are 16 bits wide. Bits outside a register's fields read as 0
+and are ignored on a write. Reads of an unused address return 0, and writes
+to it are ignored. The registers are listed below.
 
 =======  =============  ====  ==========  =====================================================
 Addr     Name           Acc   Reset       Fields
@@ -114,9 +120,10 @@ Addr     Name           Acc   Reset       Fields
 0x10     STATUS         mix   0x0000      see below
 0x11     DROP_COUNT     RC    0x0000      Discarded descriptors, saturating
 0x12     SKIP_COUNT     RC    0x0000      Skipped spawns, saturating
-0x13     TRACKS         RO    0x0000      [7:0] valid slots, [15:8] confirmed slots
+0x13     TRACKS         RO    0x0000      [7:0] valid slots, [15:8] valid and confirmed slots
 0x14     SWEEP_LO       RO    0x0000      Sweep period ``P`` [15:0]
-0x15     SWEEP_HI       RO    0x0000      [7:0] sweep period ``P`` [23:16]
+0x15     SWEEP_HI       RO    0x0000      [7:0] sweep period ``P`` [23:16]. ``P`` reads 0
+                                          until the second ``sos`` word after a reset
 0x16     QUEUE          RO    0x0000      [8:0] unprocessed descriptors
 0x17     SLOTS          RO    N_SLOTS     Number of track slots
 0x18     REC_SEL        RW    0x0000      [5:0] slot whose record is read
@@ -129,9 +136,9 @@ Addr     Name           Acc   Reset       Fields
 =======  =============  ====  ==========  =====================================================
 
 RC registers are cleared by a write of any value. The STATUS bits are listed
-below. W1C bits are cleared by writing 1. Note that an MBIST run stops the
-video stream while the output side keeps reading, so VOUT_UNF is set after
-every MBIST run that was entered without ``rst_n``.
+below. W1C bits are cleared by writing 1. MBIST mode stops the video stream,
+so VOUT_UNF is then set once the words in flight have left the output FIFO,
+and only ``rst_n`` clears it.
 
 ====  ===========  ====  ============================================================
 Bit   Name         Acc   Set when
@@ -271,16 +278,22 @@ Reset         Effect                                               Minimum lengt
               MODE and START 0, QUIET 0. Clearing MODE ends
               MBIST mode in the core.
 MBIST mode    Holds the ``clk`` functional units in reset and      Lasts until MODE is
-              the input FIFO's write side. Registers and the SPI   cleared
-              port keep working.
+              the input FIFO's write side. The registers and the   cleared
+              SPI port keep working, as given below.
 ============  ===================================================  ==========================
 
 After ``rst_n`` rises, the ``clk`` domain leaves reset on the second rising
 edge of ``clk``, and the ``smp_clk`` domain on the second rising edge of
 ``smp_clk``. The input FIFO takes words only after the fill, about 260
 ``clk`` cycles later. An SPI frame can begin on the first ``clk`` cycle
-after the ``clk`` domain leaves reset. A JTAG access can begin on the first
-``tck`` cycle after ``trst_n`` rises.
+after the ``clk`` domain leaves reset. ``trst_n`` must rise at least half a
+``tck`` period (25 ns at 20 MHz) before the next rising edge of ``tck``, and a
+JTAG access can begin with that edge.
+
+In MBIST mode the RW registers and STATUS bits 4 to 0 are not reset.
+DROP_COUNT, SKIP_COUNT, TRACKS, SWEEP_LO and SWEEP_HI, QUEUE, REC0 to REC3,
+INIT_DONE and HIST_READY read 0 and ``T`` is held at 0, because the units
+behind them are held in reset. A write of TIME_HI has no effect.
 
 7. Pinout
 =========

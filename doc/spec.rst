@@ -35,15 +35,20 @@ map and the test data registers are specified in the interface specification
 2.1 Words, time base and range cells
 ------------------------------------
 
-The input stage writes one word into the input FIFO on every rising edge of
-``smp_clk`` while its write side is out of reset. A word holds ``vin_data``,
-``vin_sos`` and ``vin_valid``. The core reads at most one word every two core
-cycles, which gives 58.75 MS/s against an input of at most 50 MS/s.
+The input stage registers a word on every rising edge of ``smp_clk`` and
+writes it into the input FIFO on the next edge, while the FIFO's write side is
+out of reset. During a gap in ``smp_clk`` the last word sampled therefore
+waits in the input stage. A word holds ``vin_data``, ``vin_sos`` and
+``vin_valid``. The core reads at most one word every two core cycles, which
+gives 58.75 MS/s against an input of at most 50 MS/s.
 
 The time base ``T`` is a 24-bit count of words read from the input FIFO, valid
-or not. It is cleared by the core's functional reset. Every compare and every
-difference of two times is taken modulo 2^24 and read as a signed number, so
-a compare is correct while the two times lie less than 2^23 words apart.
+or not. It is cleared by the core's functional reset and loaded by a write of
+``TIME_HI``. The first word read after the reset has ``T`` 0, and the first
+word read after a ``TIME_HI`` write has the written value. Every compare and
+every difference of two times is taken modulo 2^24 and read as a signed
+number, so a compare is correct while the two times lie less than 2^23 words
+apart.
 
 The range cell ``r`` of a word is the number of words since the last word with
 ``sos`` set, so the ``sos`` word is cell 0. ``r`` saturates at 2048. Words
@@ -273,20 +278,28 @@ processed, ``width`` from that descriptor, ``hits`` and ``misses`` 0,
 counts it and ``STATUS.SPAWN_SKIP`` is set; the bin is cleared all the same.
 The remaining differences of the descriptor are then processed as usual.
 
-Each bin update is a read and a write of the single-port memory, so one
-descriptor takes 39 core cycles with 16 differences. A PRI above 2^18 words
+A difference can span several pulses of one interferer or join the pulses of
+two interferers. A slot can therefore also follow a multiple of an
+interferer's PRI, or the spacing of two interferers' pulses, so with many
+interferers fewer than ``N_SLOTS`` of them are tracked at once.
+
+Each bin update is a read and a write of the single-port memory, and an idle
+cycle follows each descriptor, so a descriptor takes ``2n + 8`` core cycles,
+which is 40 with 16 differences and 16 with four. A PRI above 2^18 words
 keeps its low 18 integer bits, so ``SHIFT`` above 10 is of no use.
 
 3.7 Histogram decay
 -------------------
 
-Every ``DECAY`` sweeps (0 disables it), all 256 bins are halved. Decay points
-are counted from the functional reset, and every ``DECAY``-th one starts a
-pass. The pass starts at the decay point, which is the word at cell 2048 of the sweep or the
-next ``sos`` word, whichever comes first. It starts once every descriptor that
-arrived before the decay point has been processed, and descriptors that
-arrive later wait in the queue until the pass ends. The pass takes 515 core
-cycles.
+A decay pass halves all 256 bins. The decay point of a sweep is its word at
+cell 2048 or the next ``sos`` word, whichever comes first. The first ``sos``
+word after the functional reset is no decay point. A decay point starts a
+pass when ``DECAY`` is not 0, no pass is waiting or running, and at least
+``DECAY`` ``sos`` words have arrived since the functional reset or since the
+decay point of the last pass, that point included. The pass waits until every
+descriptor that arrived before its decay point has been processed, and
+descriptors that arrive later wait in the queue until the pass ends. The pass
+takes 515 core cycles.
 
 3.8 Track records
 -----------------
@@ -337,6 +350,8 @@ the predicted pulses of the next sweep, which starts at ``Tn = Ts + P``, where
 
 All differences are signed modulo 2^24. Each mark is written with one port-A
 write per bitmap word that it touches, with the touched bits as the bit mask.
+A ``GUARD`` write applies to the marks written after it, also in the middle
+of a walk.
 
 The predictor reads a slot when its turn comes, which is some hundred cycles
 after the ``sos`` word. A claim, spawn or drop on that slot in between is
