@@ -26,8 +26,7 @@ controls scan and the memory built-in self-test (MBIST).
 
 The chip is one flat level, ``irb_chip``, in IHP SG13G2. It contains the core
 ``irb_core``, ten SRAM macros and a ring of 72 pads. The ports, the register
-map and the test data registers are specified in the interface specification
-(``doc/interface.rst``).
+map and the test data registers are specified in the interface specification.
 
 2. Video path
 =============
