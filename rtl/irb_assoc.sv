@@ -31,6 +31,8 @@ module irb_assoc #(
   output logic [15:0] unm_peak,
 
   // claim
+  output logic        claim_taken,
+  output logic [5:0]  claim_taken_slot,
   output logic        claim_valid,
   output logic [5:0]  claim_slot,
   output logic [23:0] claim_arrival,
@@ -418,6 +420,11 @@ module irb_assoc #(
     end
   end
 
+  // The selected slot takes its claim in this cycle, one cycle ahead of the
+  // claim's record write.
+  assign claim_taken      = claim_active;
+  assign claim_taken_slot = slot_index(claim_select);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claim_slot    <= '0;
@@ -425,7 +432,7 @@ module irb_assoc #(
       claim_pri     <= '0;
       claim_width   <= '0;
     end else if (claim_active) begin
-      claim_slot    <= slot_index(claim_select);
+      claim_slot    <= claim_taken_slot;
       claim_arrival <= stage2_arrival;
       claim_pri     <= claim_pri_new;
       claim_width   <= stage2_width;

@@ -167,22 +167,24 @@ module irb_core #(
 
   logic        reg_wr;
   logic        reg_rd;
+  logic        reg_rd_end;
   logic [6:0]  reg_addr;
   logic [15:0] reg_wdata;
   logic [15:0] reg_rdata;
 
   irb_spi u_spi (
-    .clk       (clk),
-    .rst_n     (clk_rst_n),
-    .spi_sclk  (spi_sclk),
-    .spi_cs_n  (spi_cs_n),
-    .spi_mosi  (spi_mosi),
-    .spi_miso  (func_spi_miso),
-    .reg_wr    (reg_wr),
-    .reg_rd    (reg_rd),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_rdata (reg_rdata)
+    .clk        (clk),
+    .rst_n      (clk_rst_n),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (func_spi_miso),
+    .reg_wr     (reg_wr),
+    .reg_rd     (reg_rd),
+    .reg_rd_end (reg_rd_end),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata)
   );
 
   logic        det_en;
@@ -228,6 +230,7 @@ module irb_core #(
     .rst_n            (clk_rst_n),
     .reg_wr           (reg_wr),
     .reg_rd           (reg_rd),
+    .reg_rd_end       (reg_rd_end),
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
     .reg_rdata        (reg_rdata),
@@ -592,6 +595,8 @@ module irb_core #(
   logic [23:0] unm_arrival;
   logic [7:0]  unm_width;
   logic [15:0] unm_peak;
+  logic        claim_taken;
+  logic [5:0]  claim_taken_slot;
   logic        claim_valid;
   logic [5:0]  claim_slot;
   logic [23:0] claim_arrival;
@@ -644,6 +649,8 @@ module irb_core #(
     .unm_arrival       (unm_arrival),
     .unm_width         (unm_width),
     .unm_peak          (unm_peak),
+    .claim_taken       (claim_taken),
+    .claim_taken_slot  (claim_taken_slot),
     .claim_valid       (claim_valid),
     .claim_slot        (claim_slot),
     .claim_arrival     (claim_arrival),
@@ -703,6 +710,8 @@ module irb_core #(
     .unm_arrival      (unm_arrival),
     .unm_width        (unm_width),
     .unm_peak         (unm_peak),
+    .claim_taken      (claim_taken),
+    .claim_taken_slot (claim_taken_slot),
     .claim_valid      (claim_valid),
     .claim_slot       (claim_slot),
     .claim_arrival    (claim_arrival),

@@ -11,6 +11,7 @@ module irb_regs #(
   // SPI access
   input  logic        reg_wr,
   input  logic        reg_rd,
+  input  logic        reg_rd_end,
   input  logic [6:0]  reg_addr,
   input  logic [15:0] reg_wdata,
   output logic [15:0] reg_rdata,
@@ -229,6 +230,7 @@ module irb_regs #(
 
   logic [15:0] status;
   logic [63:0] record;
+  logic [7:0]  time_high_taken;
   logic [7:0]  time_high_latch;
   logic [15:0] read_value;
 
@@ -270,12 +272,22 @@ module irb_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata       <= 16'h0000;
-      time_high_latch <= 8'h00;
+      time_high_taken <= 8'h00;
     end else if (reg_rd) begin
       reg_rdata <= read_value;
       if (reg_addr == ADDR_TIME_LO) begin
-        time_high_latch <= time_now[23:16];
+        time_high_taken <= time_now[23:16];
       end
+    end
+  end
+
+  // T[23:16] is taken with T[15:0] but latched for TIME_HI only when the
+  // TIME_LO frame completes, because a frame ended early has no effect.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_high_latch <= 8'h00;
+    end else if (reg_rd_end && reg_addr == ADDR_TIME_LO) begin
+      time_high_latch <= time_high_taken;
     end
   end
 

@@ -11,6 +11,7 @@ module irb_spi (
     output logic        spi_miso,
     output logic        reg_wr,
     output logic        reg_rd,
+    output logic        reg_rd_end,
     output logic [6:0]  reg_addr,
     output logic [15:0] reg_wdata,
     input  logic [15:0] reg_rdata
@@ -31,6 +32,7 @@ module irb_spi (
     logic [15:0] shift_in;
     logic        write_frame;
     logic        read_pulse;
+    logic        read_end_pulse;
     logic        write_pulse;
     logic [1:0]  read_delay;
     logic [15:0] shift_out;
@@ -85,11 +87,13 @@ module irb_spi (
             shift_in    <= '0;
             write_frame <= 1'b0;
             reg_addr    <= '0;
-            read_pulse  <= 1'b0;
-            write_pulse <= 1'b0;
+            read_pulse     <= 1'b0;
+            read_end_pulse <= 1'b0;
+            write_pulse    <= 1'b0;
         end else begin
-            read_pulse  <= 1'b0;
-            write_pulse <= 1'b0;
+            read_pulse     <= 1'b0;
+            read_end_pulse <= 1'b0;
+            write_pulse    <= 1'b0;
             if (!selected) begin
                 bit_count <= '0;
             end else if (sclk_rise && bit_count != FRAME_BITS) begin
@@ -101,13 +105,15 @@ module irb_spi (
                     read_pulse  <= !shift_in[6];
                 end
                 if (bit_count == FRAME_BITS - 1'b1) begin
-                    write_pulse <= write_frame;
+                    write_pulse    <= write_frame;
+                    read_end_pulse <= !write_frame;
                 end
             end
         end
     end
 
-    assign reg_rd    = read_pulse;
+    assign reg_rd     = read_pulse;
+    assign reg_rd_end = read_end_pulse;
     assign reg_wr    = write_pulse;
     assign reg_wdata = shift_in;
 

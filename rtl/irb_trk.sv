@@ -15,6 +15,8 @@ module irb_trk (
   input  logic [15:0] unm_peak,
 
   // claim
+  input  logic        claim_taken,
+  input  logic [5:0]  claim_taken_slot,
   input  logic        claim_valid,
   input  logic [5:0]  claim_slot,
   input  logic [23:0] claim_arrival,
@@ -541,6 +543,7 @@ module irb_trk (
   logic        port_free;
   logic        stale_read;
   logic        readout_read;
+  logic        readout_retry;
   logic        rec_men;
   logic        rec_wen;
   logic        rec_ren;
@@ -633,14 +636,17 @@ module irb_trk (
       readout_slot <= rec_sel;
     end else if (readout_read) begin
       readout_want <= 1'b0;
+    end else if (readout_retry) begin
+      readout_want <= 1'b1;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Record reads in flight
   // ---------------------------------------------------------------------------
-  // A claim or spawn on a slot whose record is being read makes the read
-  // stale, so the slot is marked touched and is not dropped.
+  // A slot takes a claim or spawn before its record is written, so a read is
+  // torn when its slot takes one between the read and the cycle after the
+  // decision. A torn stale read drops nothing and a torn readout is read again.
   logic       issued_valid;
   logic       issued_stale;
   logic [5:0] issued_slot;
@@ -653,11 +659,15 @@ module irb_trk (
   logic       touch_read;
   logic       touch_issued;
   logic       touch_returned;
+  logic       returned_torn;
 
-  assign read_slot    = stale_read ? stale_slot : readout_slot;
-  assign touch_read   = (claim_valid && (claim_slot == read_slot)) || (spawn_ack && (spawn_slot == read_slot));
-  assign touch_issued  = (claim_valid && (claim_slot == issued_slot)) || (spawn_ack && (spawn_slot == issued_slot));
-  assign touch_returned = (claim_valid && (claim_slot == returned_slot)) || (spawn_ack && (spawn_slot == returned_slot));
+  assign read_slot      = stale_read ? stale_slot : readout_slot;
+  assign touch_read     = (claim_taken && (claim_taken_slot == read_slot)) ||
+                          (spawn_ack && (spawn_slot == read_slot));
+  assign touch_issued   = (claim_taken && (claim_taken_slot == issued_slot)) ||
+                          (spawn_ack && (spawn_slot == issued_slot));
+  assign touch_returned = (claim_taken && (claim_taken_slot == returned_slot)) ||
+                          (spawn_ack && (spawn_slot == returned_slot));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -681,14 +691,16 @@ module irb_trk (
     end
   end
 
-  assign rec_rd_slot = returned_slot;
+  assign rec_rd_slot   = returned_slot;
+  assign returned_torn = returned_touched || touch_returned;
+  assign readout_retry = returned_valid && !returned_stale && returned_torn;
 
   // stale decision
   logic [23:0] record_age;
   logic        record_stale;
 
   assign record_age   = now - rec_dout[23:0];
-  assign record_stale = rec_rd_valid && !returned_touched && !touch_returned && (stale_limit != 15'd0) &&
+  assign record_stale = rec_rd_valid && !returned_torn && (stale_limit != 15'd0) &&
                         ($signed(record_age) > $signed({1'b0, stale_limit, 8'd0}));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -707,7 +719,7 @@ module irb_trk (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_data <= '0;
-    end else if (returned_valid && !returned_stale) begin
+    end else if (returned_valid && !returned_stale && !returned_torn) begin
       rec_data <= {rec_rd_valid, rec_rd_confirmed, rec_rd_misses, rec_rd_hits, rec_dout[53:0]};
     end
   end

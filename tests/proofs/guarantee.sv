@@ -39,6 +39,8 @@ module guarantee (
   logic [23:0] unm_arrival;
   logic [7:0] unm_width;
   logic [15:0] unm_peak;
+  logic  claim_taken;
+  logic [5:0] claim_taken_slot;
   logic  claim_valid;
   logic [5:0] claim_slot;
   logic [23:0] claim_arrival;
@@ -65,7 +67,7 @@ module guarantee (
   logic [7:0] n_confirmed;
 
   irb_det u_det (.clk(clk), .rst_n(rst_n), .det_en(det_en), .threshold(threshold), .word_strobe(word_strobe), .word_sos(word_sos), .word_active(word_active), .word_sample(word_sample), .word_time(word_time), .previous1(previous1), .previous2(previous2), .flag(flag), .mean(mean), .desc_valid(desc_valid), .desc_arrival(desc_arrival), .desc_width(desc_width), .desc_peak(desc_peak), .run_open(run_open), .run_start(run_start));
-  irb_assoc #(.N_SLOTS(24)) u_assoc (.clk(clk), .rst_n(rst_n), .desc_valid(desc_valid), .desc_arrival(desc_arrival), .desc_width(desc_width), .desc_peak(desc_peak), .run_open(run_open), .run_start(run_start), .word_strobe(word_strobe), .word_time(word_time), .word_active(word_active), .win_tol(win_tol), .confirm_hits(confirm_hits), .drop_misses(drop_misses), .unm_valid(unm_valid), .unm_arrival(unm_arrival), .unm_width(unm_width), .unm_peak(unm_peak), .claim_valid(claim_valid), .claim_slot(claim_slot), .claim_arrival(claim_arrival), .claim_pri(claim_pri), .claim_width(claim_width), .spawn_req(spawn_req), .spawn_centre(spawn_centre), .spawn_pri(spawn_pri), .spawn_width(spawn_width), .spawn_ack(spawn_ack), .spawn_full(spawn_full), .spawn_slot(spawn_slot), .drop_req(drop_req), .drop_slot(drop_slot), .pred_rd_slot(pred_rd_slot), .pred_rd_valid(pred_rd_valid), .pred_rd_confirmed(pred_rd_confirmed), .pred_rd_centre(pred_rd_centre), .pred_rd_pri(pred_rd_pri), .pred_rd_width(pred_rd_width), .pred_rd_hits(pred_rd_hits), .pred_rd_misses(pred_rd_misses), .rec_rd_slot(rec_rd_slot), .rec_rd_valid(rec_rd_valid), .rec_rd_confirmed(rec_rd_confirmed), .rec_rd_centre(rec_rd_centre), .rec_rd_pri(rec_rd_pri), .rec_rd_width(rec_rd_width), .rec_rd_hits(rec_rd_hits), .rec_rd_misses(rec_rd_misses), .n_valid(n_valid), .n_confirmed(n_confirmed));
+  irb_assoc #(.N_SLOTS(24)) u_assoc (.clk(clk), .rst_n(rst_n), .desc_valid(desc_valid), .desc_arrival(desc_arrival), .desc_width(desc_width), .desc_peak(desc_peak), .run_open(run_open), .run_start(run_start), .word_strobe(word_strobe), .word_time(word_time), .word_active(word_active), .win_tol(win_tol), .confirm_hits(confirm_hits), .drop_misses(drop_misses), .unm_valid(unm_valid), .unm_arrival(unm_arrival), .unm_width(unm_width), .unm_peak(unm_peak), .claim_taken(claim_taken), .claim_taken_slot(claim_taken_slot), .claim_valid(claim_valid), .claim_slot(claim_slot), .claim_arrival(claim_arrival), .claim_pri(claim_pri), .claim_width(claim_width), .spawn_req(spawn_req), .spawn_centre(spawn_centre), .spawn_pri(spawn_pri), .spawn_width(spawn_width), .spawn_ack(spawn_ack), .spawn_full(spawn_full), .spawn_slot(spawn_slot), .drop_req(drop_req), .drop_slot(drop_slot), .pred_rd_slot(pred_rd_slot), .pred_rd_valid(pred_rd_valid), .pred_rd_confirmed(pred_rd_confirmed), .pred_rd_centre(pred_rd_centre), .pred_rd_pri(pred_rd_pri), .pred_rd_width(pred_rd_width), .pred_rd_hits(pred_rd_hits), .pred_rd_misses(pred_rd_misses), .rec_rd_slot(rec_rd_slot), .rec_rd_valid(rec_rd_valid), .rec_rd_confirmed(rec_rd_confirmed), .rec_rd_centre(rec_rd_centre), .rec_rd_pri(rec_rd_pri), .rec_rd_width(rec_rd_width), .rec_rd_hits(rec_rd_hits), .rec_rd_misses(rec_rd_misses), .n_valid(n_valid), .n_confirmed(n_confirmed));
 
   logic started = 1'b0;
   always @(posedge clk) started <= 1'b1;
