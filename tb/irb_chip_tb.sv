@@ -946,6 +946,8 @@ module irb_chip_tb;
       play_case(case_name);
       check_slot_records();
     end
+    race_stale_claim();
+    race_record_load();
   endtask
 
   // The live bits of every slot's record against the slot counts, and the
@@ -983,6 +985,295 @@ module irb_chip_tb;
   endtask
 
   // ==========================================================================
+  // Track races
+  // ==========================================================================
+  // A process of its own drives one valid word per smp_clk edge, a sos word
+  // every RACE_SWEEP words from race_sos, and one-word pulses from race_pulse
+  // on, race_pri words apart, leaving out the pulse at race_skip. The races
+  // run with THRESH 0 and every pulse a little higher than the one before,
+  // so a pulse stands above both previous sweeps wherever earlier ones fell.
+  localparam int RACE_SWEEP = 500;
+
+  int          race_time;
+  int          race_sos;
+  int          race_pulse;
+  int          race_pri;
+  int          race_skip;
+  logic [15:0] race_height;
+  real         race_driven_ns;
+  int          race_count;
+  bit          race_free     = 1'b0;
+  int          race_requests = 0;
+  int          race_served   = 0;
+
+  initial begin
+    bit pulse;
+    forever begin
+      wait (race_requests != race_served);
+      for (int i = 0; race_free || i < race_count; i++) begin
+        @(negedge smp_clk);
+        pulse = (race_time == race_pulse);
+        if (pulse)
+          race_pulse = (race_pri > 0) ? race_pulse + race_pri : -1;
+        if (race_time == race_skip)
+          pulse = 1'b0;
+        drive_word({14'h0, (race_time - race_sos) % RACE_SWEEP == 0, 1'b1, pulse ? race_height : 16'h0000});
+        if (pulse)
+          race_height += 16'h0010;
+        race_driven_ns = $realtime;
+        race_time++;
+      end
+      race_served++;
+    end
+  end
+
+  // Words up to and including T = last_time
+  task automatic race_run_to(input int last_time);
+    race_count = last_time - race_time + 1;
+    race_requests++;
+    wait (race_served == race_requests);
+  endtask
+
+  function automatic real wrap_ns(input real value, input real period);
+    return value - period * $floor(value / period);
+  endfunction
+
+  // A fresh rst_n, T preset to 0 with the sample clock stopped, and the
+  // registers of a race. The word on the pins at the restart is read at
+  // T = 1 and is the first sos word. Two whole sweeps of zeros follow, so
+  // the history is ready from the third sos word, at T = 2 * RACE_SWEEP + 1.
+  task automatic race_setup(input logic [15:0] win_tol, input logic [15:0] stale);
+    allow_ns(1.5e6);
+    pulse_rst_n(rst_min_ns);
+    wait_init_done();
+    stop_sample_clock();
+    clk_wait(40);
+    spi_write(REG_TIME_LO, 16'h0000);
+    spi_write(REG_TIME_HI, 16'h0000);
+    spi_write(REG_THRESH, 16'h0000);
+    spi_write(REG_WIN_TOL, win_tol);
+    spi_write(REG_SPAWN_THR, 16'h0002);
+    spi_write(REG_TRK_CFG, 16'h00F3);
+    spi_write(REG_DECAY, 16'h0000);
+    spi_write(REG_STALE, stale);
+    spi_write(REG_HIST_CFG, 16'h0000);
+    spi_write(REG_CTRL, 16'h000F);
+    drive_word({14'h0, 1'b1, 1'b1, 16'h0000});
+    race_time   = 2;
+    race_sos    = 1;
+    race_pulse  = -1;
+    race_pri    = 0;
+    race_skip   = -1;
+    race_height = 16'h0100;
+  endtask
+
+  // A stale drop against a claim of the same slot. STALE is 256 words and
+  // the track's PRI 128 words. Every second window of the track is let pass
+  // with a miss, and a pulse STALE_LATE words late in the next one comes
+  // when the track is already stale, so its claim races the stale scan.
+  // The scan reads a slot once every 512 clk cycles, and the sample clock
+  // is held before each pulse so that the pulse falls at a chosen phase of
+  // that period. The phase is stepped until the drop goes first and then
+  // halved down to the edge below which the claim goes first. At that edge
+  // the claim and the drop meet in one cycle, where the drop is not taken,
+  // so the last trials sweep the three cycles below it in 3 ns steps. There
+  // the claim comes a cycle or two ahead of a drop that is already decided.
+  localparam int STALE_LATE = 56;
+
+  task automatic race_stale_claim();
+    real         scan_ns;
+    real         phase;
+    real         low;
+    real         high;
+    int          stage;
+    int          last;
+    int          pulse;
+    int          trials;
+    int          sweep;
+    int          first_errors;
+    bit          claimed;
+    logic [15:0] tracks;
+    logic [15:0] record_low;
+    logic [15:0] record_top;
+
+    case_name = "stale race";
+    scan_ns   = 512.0 * clk_period;
+    race_setup(16'd60, 16'h0001);
+
+    // Spawn in slot 0
+    race_pulse = 2 * RACE_SWEEP + 101;
+    race_pri   = 128;
+    last       = race_pulse + 256;
+    start_sample_clock();
+    race_run_to(last + 40);
+    stop_sample_clock();
+
+    phase        = 0.0;
+    low          = 0.0;
+    high         = 0.0;
+    stage        = 0;
+    sweep        = 0;
+    trials       = 0;
+    first_errors = errors;
+    while (trials < 20 && errors == first_errors) begin
+      trials++;
+
+      // Pulse at the chosen phase
+      pulse      = last + 256 + STALE_LATE;
+      race_pulse = pulse;
+      race_pri   = 0;
+      #(wrap_ns(phase - $realtime - (pulse - race_time + 1) * smp_period, scan_ns));
+      start_sample_clock();
+      race_run_to(pulse + 60);
+      stop_sample_clock();
+
+      // Either the claim went first and the track stays, or the drop did
+      // and the record still holds the last claim or spawn
+      spi_read(REG_TRACKS, tracks);
+      spi_write(REG_REC_SEL, 16'h0000);
+      spi_read(REG_REC0, record_low);
+      spi_read(REG_REC3, record_top);
+      claimed = (record_low == 16'(pulse));
+      checks += 2;
+      if (claimed && !record_top[15])
+        fail($sformatf("%s: slot 0 took the claim of the pulse at T 0x%06h and was dropped all the same (REC3 0x%04h, TRACKS 0x%04h); a claim restarts the age of the track, which stays for STALE * 256 words",
+                       case_name, pulse, record_top, tracks));
+      else if (!claimed && (record_low != 16'(last) || record_top[15]))
+        fail($sformatf("%s: after the pulse at T 0x%06h slot 0 shows REC0 0x%04h and REC3 0x%04h, expected the claim of that pulse or the record of T 0x%06h with valid 0",
+                       case_name, pulse, record_low, record_top, last));
+      if (tracks[7:0] != 8'(record_top[15]))
+        fail($sformatf("%s: TRACKS 0x%04h, but slot 0 reads valid %0d", case_name, tracks, record_top[15]));
+      if (errors != first_errors)
+        break;
+
+      // The unmatched pulse and two more spawn the track again
+      if (claimed) begin
+        last = pulse;
+      end else begin
+        race_pulse = pulse + 128;
+        race_pri   = 128;
+        last       = pulse + 256;
+        start_sample_clock();
+        race_run_to(last + 40);
+        stop_sample_clock();
+      end
+
+      // Next phase
+      if (stage == 0 && !claimed) begin
+        stage = 1;
+        high  = phase;
+        low   = phase - 1280.0;
+      end else if (stage == 0) begin
+        phase += 1100.0;
+      end else if (stage == 1 && claimed) begin
+        low = phase;
+      end else if (stage == 1) begin
+        high = phase;
+      end else if (claimed) begin
+        sweep = (sweep + 1) % 9;
+      end else begin
+        high  = phase;
+        sweep = 0;
+      end
+      if (stage == 1 && high - low <= 10.0)
+        stage = 2;
+      if (stage == 1)
+        phase = (low + high) / 2.0;
+      else if (stage == 2)
+        phase = high - 3.0 * (sweep + 1);
+    end
+    note($sformatf("%s: %0d trials, stage %0d, phase %0.1f ns", case_name, trials, stage, wrap_ns(phase, scan_ns)));
+    start_sample_clock();
+  endtask
+
+  // Record loads against claims. The interferer has a PRI of 23 words, and
+  // the pulse before each aimed one is left out, so the aimed claim clears
+  // a miss and a record joined from both sides of it shows. The REC_SEL
+  // write ends at an offset from the aimed pulse, which is halved between a
+  // load that returns the record before the claim and one that returns the
+  // record after it. The outcome near that edge moves by a cycle with the
+  // phase of the pulse against clk, so the last loads sweep from two cycles
+  // before that edge to three after it in 3 ns steps.
+  task automatic race_record_load();
+    real         offset;
+    real         low;
+    real         high;
+    real         edge_ns;
+    int          first;
+    int          target;
+    int          stage;
+    int          sweep;
+    int          loads;
+    int          first_errors;
+    bit          after;
+    logic [15:0] record_low;
+    logic [15:0] record_top;
+
+    case_name = "record race";
+    race_setup(16'd4, 16'h0000);
+
+    // Spawn at the third pulse, then claims
+    first      = 2 * RACE_SWEEP + 101;
+    race_pulse = first;
+    race_pri   = 23;
+    race_free  = 1'b1;
+    race_count = 0;
+    race_requests++;
+    start_sample_clock();
+    wait (race_time > first + 10 * 23);
+
+    low          = -160.0;
+    high         = 320.0;
+    offset       = (low + high) / 2.0;
+    stage        = 1;
+    sweep        = 0;
+    loads        = 0;
+    first_errors = errors;
+    while (loads < 22 && errors == first_errors) begin
+      loads++;
+
+      // The first pulse far enough ahead for a whole frame
+      edge_ns = $realtime + 23.5 * spi_period - offset + 40.0;
+      target  = race_time - 1 + int'($ceil((edge_ns - race_driven_ns - smp_period / 2.0) / smp_period));
+      target  = first + 23 * ((target - first + 22) / 23);
+      edge_ns = race_driven_ns + smp_period / 2.0 + (target - race_time + 1) * smp_period;
+      race_skip = target - 23;
+
+      // The 24th rising edge of spi_sclk at the offset from that pulse
+      #(edge_ns + offset - 23.5 * spi_period - $realtime);
+      spi_write(REG_REC_SEL, 16'h0000);
+      spi_read(REG_REC0, record_low);
+      spi_read(REG_REC3, record_top);
+      after = (record_low == 16'(target));
+      checks++;
+      if (after && (record_top[13:10] != 4'd0 || !record_top[15]))
+        fail($sformatf("%s: a load at %0.1f ns from the pulse at T 0x%06h returns last 0x%04h with misses %0d and valid %0d, expected misses 0 and valid 1 after that claim",
+                       case_name, offset, target, record_low, record_top[13:10], record_top[15]));
+      else if (!after && (record_low != 16'(target - 46) || record_top[13:10] != 4'd1 || !record_top[15]))
+        fail($sformatf("%s: a load at %0.1f ns from the pulse at T 0x%06h returns last 0x%04h with misses %0d and valid %0d, expected the record as it stands before that claim (last 0x%04h, misses 1, valid 1) or after it (last 0x%04h, misses 0, valid 1)",
+                       case_name, offset, target, record_low, record_top[13:10], record_top[15],
+                       16'(target - 46), 16'(target)));
+
+      // Next offset
+      if (stage == 1 && after)
+        high = offset;
+      else if (stage == 1)
+        low = offset;
+      else
+        sweep++;
+      if (stage == 1 && high - low < 6.0)
+        stage = 2;
+      if (stage == 1)
+        offset = (low + high) / 2.0;
+      else
+        offset = (low + high) / 2.0 - 18.0 + 3.0 * sweep;
+    end
+    note($sformatf("%s: %0d loads, stage %0d, offset %0.1f ns", case_name, loads, stage, offset));
+    race_free = 1'b0;
+    wait (race_served == race_requests);
+  endtask
+
+  // ==========================================================================
   // test=review
   // ==========================================================================
   task automatic test_review();
@@ -1006,6 +1297,7 @@ module irb_chip_tb;
                                       16'h00FF, 16'h00FF, 16'h7FFF, 16'hFF0F, 16'h003F};
 
   logic [15:0] pattern_list [2] = '{16'hA5C3, 16'h5A3C};
+  int          cut_list [4]     = '{8, 9, 16, 23};
   logic [6:0]  read_only [10] = '{REG_ID, REG_TRACKS, REG_SWEEP_LO, REG_SWEEP_HI, REG_QUEUE, REG_SLOTS,
                                   REG_REC0, REG_REC1, REG_REC2, REG_REC3};
 
@@ -1139,6 +1431,25 @@ module irb_chip_tb;
     spi_read(REG_TIME_HI, high_half);
     if (high_half[7:0] != 8'h13)
       fail($sformatf("TIME_HI after a new read of TIME_LO: expected 0x13, seen 0x%02h", high_half[7:0]));
+
+    // Reads of TIME_LO that end early leave the latch alone. A whole read
+    // latches 0x1B, and the ended reads come once T has passed 0x1C0000.
+    spi_write(REG_TIME_LO, 16'hFF00);
+    spi_write(REG_TIME_HI, 16'h001B);
+    spi_read(REG_TIME_LO, low_half);
+    checks++;
+    if (low_half < 16'hFF00) begin
+      fail($sformatf("TIME_LO just after a preset of 0x1BFF00: seen 0x%04h, expected 0xFF00 or more", low_half));
+    end else begin
+      repeat (int'(16'hFFFF - low_half) + 40) @(posedge smp_clk);
+      foreach (cut_list[i])
+        spi_frame({1'b0, REG_TIME_LO, 16'h0000}, value, cut_list[i]);
+      spi_read(REG_TIME_HI, high_half);
+      checks++;
+      if (high_half[7:0] != 8'h1B)
+        fail($sformatf("TIME_HI after TIME_LO reads ended at 8, 9, 16 and 23 bits: expected 0x1B from the last whole read, seen 0x%02h (a frame that ends early has no effect)",
+                       high_half[7:0]));
+    end
     spi_write(REG_TIME_LO, 16'h0000);
     spi_write(REG_TIME_HI, 16'h0000);
 
