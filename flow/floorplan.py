@@ -186,13 +186,12 @@ def arrange(block, side, height=None):
     inst, w, h = find(BITMAP)
     places[BITMAP] = (row_end - up(w, SITE_X), top - height - PIN_CHANNEL - h, "R0")
 
-    # South tier: the records alone, centred on the row. Over an SRAM
-    # TopMetal1 is the one vertical layer open to the nets between the south
-    # row and the middle band, so the pin channel under the records must
-    # open at both ends. At the west end they closed 784 um of the channel
-    # with one exit, and 192 nets crossed them.
+    # South tier: the records alone at its west end. With the histogram
+    # beside them the tier closed 1,031 um of the row's 1,330 um, and over
+    # an SRAM TopMetal1 is the one vertical layer open to the nets between
+    # the south row and the middle band.
     inst, w, h = find(RECORDS)
-    places[RECORDS] = (row_start + snap((row_end - row_start - w) / 2, SITE_X), height + PIN_CHANNEL, "MX")
+    places[RECORDS] = (row_start, height + PIN_CHANNEL, "MX")
 
     # Histogram in the east band between the rows' end and the core edge,
     # centred in it, its middle at the core's half height

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# macro_edges.tcl  Metal4 and Metal5 closed over the inner SRAMs
+# macro_edges.tcl  Routing over the inner SRAMs held to what routes
 # ---------------------------------------------------------------------------
 
 # An SRAM inside the core (the descriptor, bitmap, record and priority
@@ -21,6 +21,16 @@
 # inside the pin edge (the floorplan puts that edge within a track of a
 # line), so the pins' row stays open. The macro's own Metal2 and Metal3
 # obstructions already cover it. Sourcing this again adds nothing.
+#
+# TopMetal1 over the same span keeps one wire window in each global routing
+# cell column. The global router counted two or three crossings a column
+# over the record memory as routable, and they gathered where the nets
+# from the channel below met the middle band (three a column at x 792, 900
+# and 972 um in the first release 2.0 try, five with the memory centred on
+# its row); the detailed router left TopMetal1 shorts and Metal4 detours
+# there. With one window a column the global router sends the rest round
+# the macro's ends. A window is a wire width plus a spacing on each side,
+# centred on the track nearest the column's middle.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -36,6 +46,14 @@ if { $grid ne "NULL" } {
 }
 set core [$block getCoreArea]
 set layers [list [$tech findLayer Metal4] [$tech findLayer Metal5]]
+
+set top [$tech findLayer TopMetal1]
+set track_grid [$block findTrackGrid $top]
+if { $track_grid eq "NULL" } {
+  error "macro_edges: no TopMetal1 tracks"
+}
+set track_x [$track_grid getGridX]
+set half_window [expr { [$top getWidth] / 2 + [$top getSpacing] }]
 
 set existing [dict create]
 foreach obstruction [$block getObstructions] {
@@ -84,10 +102,47 @@ foreach inst [$block getInsts] {
     dict set existing $key 1
     odb::dbObstruction_create $block $layer [$box xMin] $low [$box xMax] $high
   }
+
+  # TopMetal1 windows, one a column
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  set windows {}
+  for { set column [expr { $x1 / $gcell }] } { $column * $gcell < $x2 } { incr column } {
+    set middle [expr { $column * $gcell + $gcell / 2 }]
+    set best ""
+    foreach x $track_x {
+      if { $best eq "" || abs($x - $middle) < abs($best - $middle) } {
+        set best $x
+      }
+    }
+    lappend windows [expr { $best - $half_window }] [expr { $best + $half_window }]
+  }
+  set edge $x1
+  set stripes 0
+  foreach {left right} $windows {
+    if { $left > $edge } {
+      set key [list TopMetal1 $edge $low [expr { min($left, $x2) }] $high]
+      if { ![dict exists $existing $key] } {
+        dict set existing $key 1
+        odb::dbObstruction_create $block $top $edge $low [expr { min($left, $x2) }] $high
+      }
+      incr stripes
+    }
+    set edge [expr { max($edge, $right) }]
+  }
+  if { $edge < $x2 } {
+    set key [list TopMetal1 $edge $low $x2 $high]
+    if { ![dict exists $existing $key] } {
+      dict set existing $key 1
+      odb::dbObstruction_create $block $top $edge $low $x2 $high
+    }
+    incr stripes
+  }
+
   incr closed
-  puts [format "Macro edges: %s closed on Metal4 and Metal5 from y %.2f to %.2f (macro %.2f to %.2f)" \
+  puts [format "Macro edges: %s closed on Metal4 and Metal5 from y %.2f to %.2f (macro %.2f to %.2f), TopMetal1 in %d stripes" \
           [$inst getName] [expr { $low / double($dbu) }] [expr { $high / double($dbu) }] \
-          [expr { $y1 / double($dbu) }] [expr { $y2 / double($dbu) }]]
+          [expr { $y1 / double($dbu) }] [expr { $y2 / double($dbu) }] $stripes]
 }
 if { $closed == 0 } {
   error "macro_edges: no inner SRAM found"
