@@ -69,7 +69,13 @@ of release 2.0, ``make signoff`` from a clean checkout with Metal4 and
 Metal5 closed over the inner SRAMs and TopMetal1 tracks at its wire pitch;
 its route row gives the markers of the third detailed route (after the
 second antenna repair), and the run was still routing when the row was
-written. Their global route rows are the slack after the full
+written. The rows of commit 6012935 are ``make final`` from a clean
+checkout with the record memory centred on the south row and the RTL of
+commit f8b91e5, stopped in its first detailed route; its route row gives
+the markers after the 9th iteration. The rows marked 20677a9* are a
+scratch copy with the record memory in the north tier, on the synthesis
+of the RTL of cbc4be3, stopped at the first global route. Their global
+route rows are the slack after the full
 route that follows the repair. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
@@ -154,4 +160,11 @@ aaf0acc   24       placement     +0.040    0          -0.609    n/a       n/a   
 aaf0acc   24       clock tree    +0.044    0          +0.044    n/a       n/a    n/a          ``sram_edges.rst``
 aaf0acc   24       global route  -0.060    -0.11      n/a       0         n/a    n/a          ``sram_edges.rst``
 aaf0acc   24       route         n/a       n/a        n/a       0         20     n/a          ``sram_edges.rst``
+20677a9*  24       placement     +0.007    0          -0.485    n/a       n/a    n/a          ``sram_edges.rst``
+20677a9*  24       clock tree    -0.050    -0.050     +0.048    n/a       n/a    n/a          ``sram_edges.rst``
+20677a9*  24       global route  n/a       n/a        n/a       51        n/a    n/a          ``sram_edges.rst``
+6012935   24       placement     -0.024    -0.024     -0.646    n/a       n/a    n/a          ``sram_edges.rst``
+6012935   24       clock tree    -0.330    -0.330     +0.050    n/a       n/a    n/a          ``sram_edges.rst``
+6012935   24       global route  -0.280    -1.34      n/a       0         n/a    n/a          ``sram_edges.rst``
+6012935   24       route         n/a       n/a        n/a       0         256    n/a          ``sram_edges.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

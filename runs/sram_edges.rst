@@ -230,3 +230,61 @@ memory centred on the south row, so that the channel opens at both ends,
 and a south channel widened beyond 60 um. Each is to be judged by the
 crossing count, the TopMetal1 guides and the setup at global route before
 a detailed route is started.
+
+7. Record memory centred on the south row
+=========================================
+
+Commit 6012935 centred the record memory on the south row (x 669.60 to
+1,454.08 um), so that the channel below it opens at both ends. It was built
+from a clean checkout with the RTL of commit f8b91e5 (``make final``, 6
+threads to the clock tree, 12 in routing) and stopped in its first detailed
+route. Its global route drew more crossings, not fewer, because the middle
+history memory's pins now lie wholly below the record memory. Read from
+the first global route's guides (``route.guide``):
+
+==============================  ============  ============
+Figure                          aaf0acc       6012935
+                                west end      centred
+==============================  ============  ============
+Placement, setup                +0.040 ns     -0.024 ns
+Clock tree, setup               +0.044 ns     -0.330 ns
+First global route              0 over       0 over
+Nets across the record memory   72 in the     137
+on TopMetal1                    middle
+Most in one 7.2 um column       3             5
+Full route, setup               -0.060 ns     -0.280 ns
+Full route, setup TNS           -0.11 ns      -1.34 ns
+First detailed route            4 markers     328 markers at
+                                after 55      iteration 5, 256 at
+                                passes        iteration 9
+==============================  ============  ============
+
+Of the 328 markers after the 5th iteration, 254 were on TopMetal1 and all
+but two lay over the record memory (y 604 to 688 um). The clock tree's
+worst path is a clock gating check in the track manager
+(``u_trk.read_bin[6]`` to a clock gate's enable). The floorplan was
+dropped and the run stopped.
+
+8. Record memory in the north tier
+==================================
+
+A scratch copy (not committed) put the record memory in the north tier,
+centred between the descriptor memory and the east core edge (x 1,128.48
+to 1,912.96 um), and the bitmap memory centred on the south row. It was
+run from the synthesis of the RTL of cbc4be3 up to the first global route,
+at 7 threads:
+
+.. code-block:: text
+
+   placement, setup      +0.007 ns
+   clock tree, setup     -0.050 ns
+   first global route    overflow 51 (7 horizontal, 12 vertical at worst)
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow lay at the record memory's west end (x 1,123 to 1,138 um,
+y 1,721 to 1,742 um, its data pins and ``rec_din``) and along the
+histogram memory's pin edge (x 1,994 to 2,023 um, y 1,138 to 1,260 um).
+It was not taken further. Over the north tier of the centred build the
+global route ran 19 nets across the descriptor memory and 7 across the
+bitmap memory, against 137 across the record memory, so only the record
+memory draws crossings in number.
