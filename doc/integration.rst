@@ -622,6 +622,14 @@ signed off (section 2.3). What stays open or unchecked is listed below.
   its detailed routes leave markers over the record memory, which closes
   784 um of the south history row's pin channel (run record *Detailed
   routing over the inner SRAMs at Liberty 0.1.4*).
+- Release 1.2 (RTL of commit 1d9e9d5) has three faults that the RTL on
+  main repairs (run record *Three RTL faults at the ports and repairs*).
+  A TIME_LO read ended early by ``spi_cs_n`` still loads the TIME_HI
+  latch. A stale drop can remove a track that was claimed one cycle
+  before it. A record readout that races a claim or spawn of its slot can
+  join the record word before it with the slot's bits 63:54 after it.
+  With release 1.2 a host should read TIME_LO with whole frames only, and
+  load a record twice and compare the two reads.
 - E1, E2 and the ``rst_n`` part of E5 and E6, and the flow-only F1 and
   F3 have no proof or assertion (section 2.5.5). The ``trst_n`` proof
   needs ``tms`` high at the release, and with ``tms`` low the TAP rests on

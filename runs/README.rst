@@ -74,8 +74,12 @@ checkout with the record memory centred on the south row and the RTL of
 commit f8b91e5, stopped in its first detailed route; its route row gives
 the markers after the 9th iteration. The rows marked 20677a9* are a
 scratch copy with the record memory in the north tier, on the synthesis
-of the RTL of cbc4be3, stopped at the first global route. Their global
-route rows are the slack after the full
+of the RTL of cbc4be3, stopped at the first global route. The rows of
+commit da76e94 are ``make final`` from a clean checkout with one
+TopMetal1 window a global routing column over the inner SRAMs; its route
+row gives the markers of the last detailed route of the route stage
+(after three antenna repairs) and its ECO row the extracted slack that
+the first ECO round read. Their global route rows are the slack after the full
 route that follows the repair. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
@@ -167,4 +171,9 @@ aaf0acc   24       route         n/a       n/a        n/a       0         20    
 6012935   24       clock tree    -0.330    -0.330     +0.050    n/a       n/a    n/a          ``sram_edges.rst``
 6012935   24       global route  -0.280    -1.34      n/a       0         n/a    n/a          ``sram_edges.rst``
 6012935   24       route         n/a       n/a        n/a       0         256    n/a          ``sram_edges.rst``
+da76e94   24       placement     -0.032    -0.032     -0.618    n/a       n/a    n/a          ``sram_edges.rst``
+da76e94   24       clock tree    -0.137    -0.137     +0.044    n/a       n/a    n/a          ``sram_edges.rst``
+da76e94   24       global route  -1.110    -13.63     n/a       0         n/a    n/a          ``sram_edges.rst``
+da76e94   24       route         n/a       n/a        n/a       0         3      n/a          ``sram_edges.rst``
+da76e94   24       ECO           -1.400    -83.10     n/a       n/a       n/a    n/a          ``sram_edges.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

@@ -219,17 +219,16 @@ path that does not touch the record memory: the logic of the middle band
 moved with the narrower band. The run was stopped after its global route,
 so its detailed route is not known.
 
-6. Next
-=======
+6. Turned memory set aside
+==========================
 
-The record memory stays the limit of routing at Liberty 0.1.4. Turned
-against the west edge it routes globally without overflow but costs about
-1 ns of setup on the claim path, and its power grid would need straps
-across its turned supply pins. Other floorplans not yet tried: the record
-memory centred on the south row, so that the channel opens at both ends,
-and a south channel widened beyond 60 um. Each is to be judged by the
-crossing count, the TopMetal1 guides and the setup at global route before
-a detailed route is started.
+Turned against the west edge the record memory routes globally without
+overflow but costs about 1 ns of setup on the claim path, and its power
+grid would need straps across its turned supply pins. The floorplan of
+the specification also keeps every macro at R0 or MX, so no turned
+arrangement was taken further. Sections 7 to 9 give the arrangements and
+the routing change tried next, each judged at global route before its
+detailed route.
 
 7. Record memory centred on the south row
 =========================================
@@ -288,3 +287,68 @@ It was not taken further. Over the north tier of the centred build the
 global route ran 19 nets across the descriptor memory and 7 across the
 bitmap memory, against 137 across the record memory, so only the record
 memory draws crossings in number.
+
+9. One TopMetal1 window a column
+================================
+
+Commit da76e94 put the record memory back at the west end of the south
+row and made ``flow/macro_edges.tcl`` block TopMetal1 over each inner
+SRAM, over the span that it closes on Metal4 and Metal5, except one window
+in each 7.2 um global routing column: a wire width and a spacing on each
+side (4.92 um), centred on the TopMetal1 track nearest the column's
+middle. The record memory got 109 blocking stripes, the descriptor memory
+83, the bitmap memory 59 and the histogram memory 33, and the global
+router's TopMetal1 resources fell from 115,977 to 111,889. It was built
+from a clean checkout of that commit with ``make final`` (RTL of commit
+f8b91e5, 6 threads to the clock tree, 12 in routing):
+
+==============================  ============  ============  ============
+Figure                          aaf0acc       6012935       da76e94
+                                west end      centred       windows
+==============================  ============  ============  ============
+Placement, setup                +0.040 ns     -0.024 ns     -0.032 ns
+Clock tree, setup               +0.044 ns     -0.330 ns     -0.137 ns
+First global route              0 over        0 over        0 over
+Nets across the record memory   72            137           35
+on TopMetal1
+Most in one 7.2 um column       3             5             1
+Global route, repair end        +0.089 ns     -0.361 ns     -0.066 ns
+Full route, setup               -0.060 ns     -0.280 ns     -1.110 ns
+Full route, setup TNS           -0.11 ns      -1.34 ns      -13.63 ns
+First detailed route            4 markers,    stopped at    0 markers,
+                                55 passes     256           10 passes,
+                                                            1,650 s
+Antenna violations after        72            n/a           83
+==============================  ============  ============  ============
+
+The first detailed route ended clean for the first time at Liberty
+0.1.4. The full route after the repairs read 1.05 ns worse than that of
+aaf0acc, on paths inside the association array: the worst, from
+``gen_slot[10]`` ``claim`` to its own ``centre[26]``, runs through a
+``sg13g2_nor2_1`` that drives 0.156 pF with a 1.99 ns slew, on a net
+whose pins stand 288 um apart in y at the same x and whose guide runs
+west to x 352.8 um and back (read from ``5_1_grt.odb`` after a fresh
+full global route in a scratch session, which gave -1.05 ns). The ECO
+rounds repair on the extracted routes.
+
+The route stage then repaired antennas three times. Each detailed route
+after a repair ran its 64 iterations:
+
+==========================  ============  ==========  ==================
+Detailed route              Antenna       Diodes      Markers at the end
+                            violations
+==========================  ============  ==========  ==================
+First                       none yet      none        0 (10 iterations)
+Second                      83            165         1
+Third                       3             5           2
+Fourth                      1             1           3
+==========================  ============  ==========  ==================
+
+The second route's markers lay on the histogram memory's data net
+``u_trk.pri_dout[15]``, run across that memory on Metal4 and Metal5
+against its supply pins, and on ``_02765_``, whose TopMetal1 wire meets a
+blocking stripe at the record memory's far edge (x 828.6 um, y 619.2 um)
+while its Metal3 touches the memory. From the third route on only
+``_02765_`` was left. The first ECO round read -1.40 ns (TNS -83.10 ns) on
+the extracted routes before its repairs; its marker rounds reroute the
+nets named in the markers from the global route on.
