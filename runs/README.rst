@@ -78,8 +78,9 @@ of the RTL of cbc4be3, stopped at the first global route. The rows of
 commit da76e94 are ``make final`` from a clean checkout with one
 TopMetal1 window a global routing column over the inner SRAMs; its route
 row gives the markers of the last detailed route of the route stage
-(after three antenna repairs) and its ECO row the extracted slack that
-the first ECO round read. Their global route rows are the slack after the full
+(after three antenna repairs) and its ECO rows the extracted slack that
+the first and the second ECO round read, with the markers left after the
+first round's marker round. Their global route rows are the slack after the full
 route that follows the repair. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
@@ -176,4 +177,5 @@ da76e94   24       clock tree    -0.137    -0.137     +0.044    n/a       n/a   
 da76e94   24       global route  -1.110    -13.63     n/a       0         n/a    n/a          ``sram_edges.rst``
 da76e94   24       route         n/a       n/a        n/a       0         3      n/a          ``sram_edges.rst``
 da76e94   24       ECO           -1.400    -83.10     n/a       n/a       n/a    n/a          ``sram_edges.rst``
+da76e94   24       ECO           -0.210    -0.32      n/a       n/a       0      n/a          ``sram_edges.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

@@ -350,5 +350,21 @@ against its supply pins, and on ``_02765_``, whose TopMetal1 wire meets a
 blocking stripe at the record memory's far edge (x 828.6 um, y 619.2 um)
 while its Metal3 touches the memory. From the third route on only
 ``_02765_`` was left. The first ECO round read -1.40 ns (TNS -83.10 ns) on
-the extracted routes before its repairs; its marker rounds reroute the
-nets named in the markers from the global route on.
+the extracted routes before its repairs, and -0.016 ns on estimates for
+the changed nets after them. Its detailed route left 9 markers in the
+check of the whole database, 6 between two sources, on two nets run on
+Metal4 across a memory's closure: ``u_hist.u_mem3.u_port.read_pending``
+across the record memory at x 700.3 um and ``net24342`` across the
+histogram memory at x 1,944.5 um. One marker round rerouted both from the
+global route on, and the check then found 0 markers. The round took
+3,534 s. The second ECO round, in the final stage, read -0.21 ns (TNS
+-0.32 ns) on the extracted routes of the first before its repairs; its
+end, the final database and sign-off were not reached when this record
+was written.
+
+Near both markers a TopMetal1 supply strap (6 um wide) covers or borders
+the window of a column: at x 682.28 to 688.28 um the window of the column
+at 687.2 um lies inside the VSS strap, and at x 1,942.28 to 1,948.28 um
+the strap touches the window beside it. Whether the global router counts
+such a window as a free track was not checked; choosing each window clear
+of the straps is the next change to try if markers of this kind persist.

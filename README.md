@@ -60,31 +60,49 @@ part with its run record:
   slot claim property that fails on mutant 28 (`tests/proofs/README.rst`).
 
 - Metal4 and Metal5 are closed over the four SRAMs inside the core out to
-  the global routing cell line beyond their far edge, and TopMetal1 tracks
-  lie at its 3.28 um wire pitch (run record *Detailed routing over the
-  inner SRAMs at Liberty 0.1.4*).
+  the global routing cell line beyond their far edge, TopMetal1 tracks
+  lie at its 3.28 um wire pitch, and TopMetal1 over each of those SRAMs
+  keeps one wire window in each global routing column (run record
+  *Detailed routing over the inner SRAMs at Liberty 0.1.4*, sections 2
+  and 9).
+- The RTL repairs three faults at the ports (commit f8b91e5): a TIME_LO
+  read ended early moved the TIME_HI latch, a stale drop could remove a
+  track claimed one cycle before it, and a record readout could join a
+  record word from before a claim or spawn with live bits from after it.
+  The bench tests each of them in existing runs (commit 51c0f76), and the
+  three tests fail on the RTL of release 1.2 (run record *Three RTL faults
+  at the ports and repairs*).
 
-No layout at 0.1.4 has been routed clean or signed off yet. The first two
-builds read -1.91 and -1.10 ns after the full global route and stood at
-about 100 router markers over the record memory after the antenna repair.
-The first try of release 2.0, `make signoff` from a clean checkout of
-commit aaf0acc (started 20:13 UTC on 28 December 2026), read -0.06 ns
-(TNS -0.11 ns) after the full global route, its first detailed route
-ended at 4 markers, its second, after the antenna repair, at 13 and its
-third at 20, all over the record memory; it was still in the route stage
-when this status was written, so its ECO rounds, final database and sign-off are not
-known. The cause found is the floorplan: the record memory closes 784 um
-of the south history row's pin channel, and 192 nets cross it (run record
-*Detailed routing over the inner SRAMs at Liberty 0.1.4*, section 4). Open:
-a floorplan in which the record memory does not close that channel, then
-the release 2.0 build from one commit with `make signoff`, `make release`
-and `make handoff`; mutants 28 and 109 stay misses of the bench (28 fails
-a slot proof that the sign-off command does not read, and the whole-core
-proof for 109 was undecided after 1,200 s).
+No layout at 0.1.4 has been signed off yet. The first try of release 2.0
+(commit aaf0acc) ended its detailed routes at 4 to 20 markers over the
+record memory. The record memory centred on its row drew more crossings
+(137 against 72) and was dropped, and in the north tier it overflowed the
+first global route (run record *Detailed routing over the inner SRAMs at
+Liberty 0.1.4*, sections 7 and 8). With one TopMetal1 window a column,
+`make final` from a clean checkout of commit da76e94 (RTL of f8b91e5,
+started 01:31 UTC on 30 December 2026) routed its first detailed route to
+0 markers, ended the route stage at 3 markers on one net after three
+antenna repairs. The detailed route of its first ECO round left markers
+on two nets, run on Metal4 across the record and histogram memories, and
+one marker round rerouted them (0 markers on the check of the whole
+database). That round read
+-1.40 ns (TNS -83.10 ns) on the extracted routes before its repairs, with
+the flow's constraints; the worst paths lie inside the association array
+on nets that the full global route had detoured (section 9). Its second
+ECO round read -0.21 ns (TNS -0.32 ns) on the extracted routes before its
+repairs. That round's end, the final database and sign-off were not
+reached when this status was written, so no sign-off figure of release
+2.0 exists. Open: the final
+stage and `make signoff-checks` on that build, then `make release` and
+`make handoff` from the same commit; mutants 28 and 109 stay misses of
+the bench (28 fails a slot proof that the sign-off command does not read,
+and the whole-core proof for 109 was undecided after 1,200 s).
 
-The RTL is frozen at commit 1d9e9d5, and with it the outline: a die of
+The RTL was frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
-sign-off goals in `signoff/irb_chip.toml`.
+sign-off goals in `signoff/irb_chip.toml`. Release 1.2 carries that RTL.
+Commit f8b91e5 changes it for the three faults above and leaves the
+outline as it is.
 
 The targets of the specification against the measured results of release
 1.2 are given below, from `make signoff` on the clean checkout of commit
@@ -136,7 +154,8 @@ buffers, `runs/eco_leftovers.rst` for the ECO's antenna, marker and load changes
 `runs/release_1_0.rst` for the first release, `runs/corner_rc.rst` for the corner
 capacitance, detour and clock slew changes, `runs/sram_crossing.rst`
 for TopMetal1's capacity over the SRAMs, `runs/sram_edges.rst` for the
-routing over the inner SRAMs at Liberty 0.1.4, `runs/eco_repair.rst` for the routed ECO,
+routing over the inner SRAMs at Liberty 0.1.4, `runs/rtl_repairs.rst` for
+the three RTL repairs, `runs/eco_repair.rst` for the routed ECO,
 `runs/closure.rst` for the closure layouts and their timing, `runs/signoff_first.rst`
 for the first layout, `runs/fill_density.rst`, `runs/scan_capture.rst`,
 `runs/mbist_gate.rst` and `runs/handoff.rst`.
