@@ -30,7 +30,13 @@
 # its row); the detailed router left TopMetal1 shorts and Metal4 detours
 # there. With one window a column the global router sends the rest round
 # the macro's ends. A window is a wire width plus a spacing on each side,
-# centred on the track nearest the column's middle.
+# centred on the track nearest the column's middle whose window keeps clear
+# of the TopMetal1 supply straps over the macro. A column whose tracks all
+# lie too near a strap keeps no window: in the first build with windows
+# the window of the column at x 1,936.8 um lay 0.38 um from the VSS strap
+# at 1,942.28 um, the global router counted it as a free track, and the
+# detailed router ran the net beside it against a blocking stripe (TopMetal1)
+# or across the memory on Metal4.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -54,6 +60,25 @@ if { $track_grid eq "NULL" } {
 }
 set track_x [$track_grid getGridX]
 set half_window [expr { [$top getWidth] / 2 + [$top getSpacing] }]
+
+# TopMetal1 supply straps: x from, x to, y from, y to
+set top_straps {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] || [$wire getTechLayer] ne $top } {
+        continue
+      }
+      lappend top_straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+    }
+  }
+}
+if { [llength $top_straps] == 0 } {
+  error "macro_edges: no TopMetal1 supply strap"
+}
 
 set existing [dict create]
 foreach obstruction [$block getObstructions] {
@@ -103,17 +128,40 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block $layer [$box xMin] $low [$box xMax] $high
   }
 
-  # TopMetal1 windows, one a column
+  # TopMetal1 windows, one a column, clear of the supply straps
   set x1 [$box xMin]
   set x2 [$box xMax]
+  set straps {}
+  foreach strap $top_straps {
+    lassign $strap left right bottom upper
+    if { $left < $x2 && $right > $x1 && $bottom < $high && $upper > $low } {
+      lappend straps [list $left $right]
+    }
+  }
   set windows {}
+  set shut 0
   for { set column [expr { $x1 / $gcell }] } { $column * $gcell < $x2 } { incr column } {
     set middle [expr { $column * $gcell + $gcell / 2 }]
     set best ""
     foreach x $track_x {
-      if { $best eq "" || abs($x - $middle) < abs($best - $middle) } {
+      if { $x < $column * $gcell || $x >= ($column + 1) * $gcell } {
+        continue
+      }
+      set clear 1
+      foreach strap $straps {
+        lassign $strap left right
+        if { $x - $half_window < $right && $x + $half_window > $left } {
+          set clear 0
+          break
+        }
+      }
+      if { $clear && ($best eq "" || abs($x - $middle) < abs($best - $middle)) } {
         set best $x
       }
+    }
+    if { $best eq "" } {
+      incr shut
+      continue
     }
     lappend windows [expr { $best - $half_window }] [expr { $best + $half_window }]
   }
@@ -140,9 +188,10 @@ foreach inst [$block getInsts] {
   }
 
   incr closed
-  puts [format "Macro edges: %s closed on Metal4 and Metal5 from y %.2f to %.2f (macro %.2f to %.2f), TopMetal1 in %d stripes" \
+  puts [format "Macro edges: %s closed on Metal4 and Metal5 from y %.2f to %.2f (macro %.2f to %.2f), TopMetal1 in %d stripes, %d windows, %d columns shut by a strap" \
           [$inst getName] [expr { $low / double($dbu) }] [expr { $high / double($dbu) }] \
-          [expr { $y1 / double($dbu) }] [expr { $y2 / double($dbu) }] $stripes]
+          [expr { $y1 / double($dbu) }] [expr { $y2 / double($dbu) }] $stripes \
+          [expr { [llength $windows] / 2 }] $shut]
 }
 if { $closed == 0 } {
   error "macro_edges: no inner SRAM found"

@@ -368,3 +368,63 @@ at 687.2 um lies inside the VSS strap, and at x 1,942.28 to 1,948.28 um
 the strap touches the window beside it. Whether the global router counts
 such a window as a free track was not checked; choosing each window clear
 of the straps is the next change to try if markers of this kind persist.
+
+10. Windows clear of the supply straps
+======================================
+
+The build of section 9 ended its final stage (second ECO round, 12,709 s,
+finished 10:38 UTC on 30 December 2026) with 2 markers that its two
+marker rounds did not clear, both a TopMetal1 wire against a blocking
+stripe: ``net24438`` at x 828.6 um on the record memory's far edge, and
+``net24520`` at x 1,937.7 um over the histogram memory, where the first ECO
+round's Metal4 marker also lay. The TopMetal1 supply straps (6 um wide,
+pitch 50.4 um a net) are VSS at x 833.48 to 839.48 um and at 1,942.28 to
+1,948.28 um. The window chosen for the column at 828.0 um and for that at
+1,936.8 um lay within a wire's width and spacing of the strap, so its
+track could not take a wire, while the global router counted it as free.
+The second round read -0.21 ns (TNS -0.32 ns) before its repairs. Its
+first detailed route ended at 1 router marker (``net24520``); the routes
+after its three antenna repairs (74 diodes, 4 diodes, then a buffer on a
+hold cell's input) ended at 16, 31 and 38 router markers. The check of
+the whole database then found 7 markers, 4 between two sources; one
+marker round rerouted those four nets, and the check found the 2 above.
+
+The flow now makes ``flow/macro_edges.tcl`` choose, in each
+column, the track nearest the column's middle whose window keeps clear of
+every TopMetal1 supply strap over the macro, and leave a column with no
+such track without a window. The bitmap memory kept 42 windows (17
+columns shut by a strap), the descriptor memory 59 (24 shut), the
+histogram memory 25 (9 shut) and the record memory 79 (31 shut), and the
+global router's TopMetal1 resources rose from 111,889 to 112,342, since
+the stripes beside a strap no longer covered free tracks.
+
+The change acts first in the global route stage, and the flow files up to
+the clock tree are those of commit da76e94, so this build took the
+databases of section 9 through the clock tree (copied, not rebuilt) and
+ran ``make route`` from the global route on (12 threads):
+
+==============================  ============  ============
+Figure                          da76e94       strap-clear
+                                              windows
+==============================  ============  ============
+First global route              0 over        0 over
+Nets across the record memory   35            46
+on TopMetal1
+Most in one 7.2 um column       1             2
+Global route, repair end        -0.066 ns     +0.002 ns
+Full route, setup               -1.110 ns     -0.390 ns
+Full route, setup TNS           -13.63 ns     -0.75 ns
+First detailed route            0 markers     0 markers
+Route stage, antenna repairs    3             3
+Route stage end                 3 markers     0 markers
+ECO round 1, before repair      -1.40 ns      -1.47 ns
+ECO round 1, database check     9, then 0     0 markers
+                                after one
+                                marker round
+ECO round 1 time                3,534 s       1,236 s
+==============================  ============  ============
+
+Crossings are counted from each build's ``route.guide`` over the macro's
+box (a net with a TopMetal1 guide that spans the box in y). The column
+count of 2 comes from guides whose box reaches into the column beside its
+window; it was not traced further.
