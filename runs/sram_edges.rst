@@ -358,9 +358,29 @@ across the record memory at x 700.3 um and ``net24342`` across the
 histogram memory at x 1,944.5 um. One marker round rerouted both from the
 global route on, and the check then found 0 markers. The round took
 3,534 s. The second ECO round, in the final stage, read -0.21 ns (TNS
--0.32 ns) on the extracted routes of the first before its repairs; its
-end, the final database and sign-off were not reached when this record
-was written.
+-0.32 ns) on the extracted routes of the first before its repairs. The
+stage ended with 2 markers left (section 10), and ``make chip-gds`` wrote
+the GDS at 10:48 UTC on 30 December 2026.
+
+``make signoff-checks SIGNOFF_CORES=12 SIGNOFF_CAPTURE_JOBS=8`` ran on
+that build from 11:13 UTC (checkout brought to commit 3b4f736, which
+changes records only). The sign-off command gave SIGNOFF FAIL, 25 passed
+(DRC 5,227 s and LVS pass, bench 17 of 17, gatesim 24 of 24, mutants,
+IR), and these failed:
+
+- routing (5 of 7): the 2 TopMetal1 markers against blocking stripes,
+  ``net24520`` and ``net24438`` (section 10);
+- crossings (18 of 21): an unlisted capture-mode path from
+  ``u_core.u_trk.pri_dout[11]_reg`` (clk) to ``vout_data[3]`` (smp_clk),
+  and two entries that no longer match; not traced;
+- electrical (31 of 46): ``u_core.u_trk.u_rec_mem.u_ram/A_DOUT[49]``
+  drives 139.3 fF at the slow corner against 64 fF, in every mode;
+- slack (89 of 99): hold at the typical and fast corners in every mode,
+  worst -0.094 ns at the fast corner, ``u_core.claim_pri[9]_reg/Q`` to
+  ``u_core.u_trk.u_rec_mem.u_ram/A_DIN[33]`` (2 endpoints); setup passed;
+- faults: not read before this record was written.
+
+The own checks were still running. This layout is not signed off.
 
 Near both markers a TopMetal1 supply strap (6 um wide) covers or borders
 the window of a column: at x 682.28 to 688.28 um the window of the column
@@ -422,7 +442,13 @@ ECO round 1, database check     9, then 0     0 markers
                                 after one
                                 marker round
 ECO round 1 time                3,534 s       1,236 s
+ECO round 2, before repair      -0.21 ns      -0.01 ns
 ==============================  ============  ============
+
+The final stage of this build (``make final ROUTE_CORES=4``, started at
+11:17 UTC beside the sign-off run of section 9) was in the second round's
+first detailed route when this record was written; it has no final
+database or sign-off figures.
 
 Crossings are counted from each build's ``route.guide`` over the macro's
 box (a net with a TopMetal1 guide that spans the box in y). The column

@@ -90,13 +90,21 @@ database). That round read
 the flow's constraints; the worst paths lie inside the association array
 on nets that the full global route had detoured (section 9). Its second
 ECO round read -0.21 ns (TNS -0.32 ns) on the extracted routes before its
-repairs. That round's end, the final database and sign-off were not
-reached when this status was written, so no sign-off figure of release
-2.0 exists. Open: the final
-stage and `make signoff-checks` on that build, then `make release` and
-`make handoff` from the same commit; mutants 28 and 109 stay misses of
-the bench (28 fails a slot proof that the sign-off command does not read,
-and the whole-core proof for 109 was undecided after 1,200 s).
+repairs, and the final stage ended with 2 TopMetal1 markers against
+blocking stripes beside a supply strap. `make signoff-checks` on that
+build (checkout at commit 3b4f736) gave SIGNOFF FAIL with 25 checks
+passed (DRC, LVS, bench, gate-level runs, mutants and IR among them) and
+routing (those 2 markers), crossings (one unlisted capture-mode path and
+two stale entries), electrical (record memory `A_DOUT[49]` at 139.3 fF
+against 64 fF) and slack (hold -0.094 ns at the fast corner into the
+record memory's `A_DIN[33]`; setup passes) failing (run record *Detailed
+routing over the inner SRAMs at Liberty 0.1.4*, section 9). No layout of
+release 2.0 is signed off. Commit d3591ff keeps each TopMetal1 window
+clear of the supply straps; built from the clock tree of da76e94 it ended
+the route stage and the first ECO round at 0 markers, with the full
+global route at -0.39 ns (section 10); its final stage has not finished.
+Open: a full build of the current flow, sign-off, then `make release`
+and `make handoff`; mutants 28 and 109 stay misses of the bench.
 
 The RTL was frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
