@@ -69,8 +69,8 @@ The SPI port is a slave in mode 0: ``spi_mosi`` is sampled on the rising edge
 of ``spi_sclk`` and ``spi_miso`` changes after the falling edge. The pins are
 sampled on ``clk`` through two-flip-flop synchronizers, so each level must
 last longer than a ``clk`` period. ``spi_sclk`` must stay below one sixteenth
-of the ``clk`` frequency (7.34 MHz at 117.5 MHz) and must be high and low for
-at least two ``clk`` cycles each. ``spi_cs_n`` must be high for at least two
+of the ``clk`` frequency (7.34 MHz at 117.5 MHz) and must be high for at
+least five ``clk`` cycles and low for at least two. ``spi_cs_n`` must be high for at least two
 ``clk`` cycles between frames, must fall at least two ``clk`` cycles before
 the first rising edge of ``spi_sclk``, and must rise at least two ``clk``
 cycles after the 24th. Each edge of ``spi_sclk`` is detected on ``clk``, so
