@@ -26,6 +26,23 @@ from   = ["spi_sclk", "spi_cs_n", "spi_mosi"]
 reason = "unclocked SPI pins, each oversampled on clk through a two-flop synchronizer ahead of the edge detect"
 
 # ---------------------------------------------------------------------------
+# Scan chain tails into the scan outputs (capture)
+# ---------------------------------------------------------------------------
+# The chains are stitched by placement, so the tail registers follow the
+# layout; the flow's scan chain report names them. This entry stands ahead
+# of the FIFO entries because a chain may end on an output FIFO word, whose
+# direct path to vout_data in test mode is a chain tail, not a FIFO read.
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_assoc.gen_slot[*].u_slot.hits[*]_reg",
+          "u_core.u_assoc.gen_slot[*].u_slot.width[*]_reg",
+          "u_core.u_trk.pri_dout[*]_reg",
+          "u_core.u_vout.u_fifo.storage[*]_reg"]
+to     = ["vout_data"]
+modes  = ["capture"]
+reason = "tails of the clk chains, which reach the scan outputs vout_data[7:0] through the test-mode multiplexer. The tester compares them after each pulse, and only one domain is pulsed per capture cycle"
+
+# ---------------------------------------------------------------------------
 # Video FIFOs, smp_clk and clk
 # ---------------------------------------------------------------------------
 [[crossing]]
@@ -87,12 +104,3 @@ from   = ["u_core.scan_quiet_reg"]
 to     = ["vout_data", "vout_sos", "vout_valid"]
 modes  = ["capture"]
 reason = "QUIET is written through the TAP only while test_mode is low and is on no scan chain, so it holds still through shift and capture"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_core.u_assoc.gen_slot[*].u_slot.hits[*]_reg",
-          "u_core.u_assoc.gen_slot[*].u_slot.width[*]_reg",
-          "u_core.u_trk.pri_dout[13]_reg"]
-to     = ["vout_data"]
-modes  = ["capture"]
-reason = "tails of the clk chains, which reach the scan outputs vout_data[7:0] through the test-mode multiplexer. The tester compares them after each pulse, and only one domain is pulsed per capture cycle"

@@ -25,10 +25,14 @@ def main():
     flop = block.findInst(REGISTER)
     if flop is None or flop.findITerm("RESET_B") is None:
         sys.exit(f"no register {REGISTER} with a RESET_B pin")
+    # The spare cells' ties drive dont-touch nets, which odb refuses to
+    # connect to, so the first tie whose net is free to take a pin serves
     ties = [inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_tiehi"]
-    if not ties:
-        sys.exit("no sg13g2_tiehi in the database")
-    high = ties[0].findITerm("L_HI").getNet()
+    nets = [tie.findITerm("L_HI").getNet() for tie in ties]
+    free = [net for net in nets if net is not None and not net.isDoNotTouch()]
+    if not free:
+        sys.exit(f"no sg13g2_tiehi drives a net that may take a pin ({len(ties)} ties)")
+    high = free[0]
 
     pin = flop.findITerm("RESET_B")
     print(f"RESET_B of {REGISTER} moved from {pin.getNet().getName()} to {high.getName()}")
