@@ -53,7 +53,7 @@ source $::env(IRB_FLOW)/shift_hold.tcl
 
 # Loads and slews, on the extracted routes of the slow corner
 set load_report $::env(REPORTS_DIR)/eco_final_loads.txt
-set status [catch {exec env IRB_LOAD_ODB=$leftover_odb \
+set status [catch {exec env IRB_CORNER=slow IRB_LOAD_ODB=$leftover_odb \
                      IRB_LOAD_SPEF=[file rootname $leftover_spef]_slow.spef \
                      IRB_LOAD_REPORT=$load_report \
                      openroad -exit -no_init -threads 1 $::env(IRB_FLOW)/load_report.tcl 2>@1} output]

@@ -35,7 +35,7 @@ foreach line [split $violators "\n"] {
 # Macro outputs near their limit
 set_cmd_units -capacitance fF
 set block [ord::get_db_block]
-set scene [sta::find_scene slow]
+set scene [sta::cmd_scene]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
