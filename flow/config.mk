@@ -175,6 +175,7 @@ export PRE_DETAIL_ROUTE_TCL = $(IRB_FLOW)/route_clock_rules.tcl
 export PRE_FILLCELL_TCL               = $(IRB_FLOW)/repair_rounds.tcl
 export IRB_ECO_ROUNDS                 = 1
 export POST_DENSITY_FILL_TCL          = $(IRB_FLOW)/repair_filled.tcl
+export PRE_FINAL_REPORT_TCL           = $(IRB_FLOW)/report_leftovers.tcl
 export IRB_DETOUR_BUFFER              = sg13g2_buf_8
 export IRB_SAVED_FILL_CELLS           = $(FILL_CELLS)
 export IRB_SAVED_SETUP_SLACK_MARGIN   = $(SETUP_SLACK_MARGIN)
@@ -224,7 +225,12 @@ $(IRB_RESULTS)/6_1_fill.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/spef_c
                              $(IRB_FLOW)/wire_scale.tcl $(IRB_FLOW)/weak_drivers.tcl \
                              $(IRB_FLOW)/rebuffer_strings.tcl $(IRB_FLOW)/eco_leftovers.tcl \
                              $(IRB_FLOW)/repair_detours.tcl $(IRB_FLOW)/macro_outputs.tcl \
-                             $(IRB_FLOW)/route_changes.tcl $(IRB_FLOW)/final_leftovers.tcl \
-                             $(IRB_FLOW)/load_report.tcl $(IRB_FLOW)/shift_hold_report.tcl \
+                             $(IRB_FLOW)/route_changes.tcl $(IRB_FLOW)/shift_hold_report.tcl \
                              $(IRB_FLOW)/shift_hold.tcl \
                              $(IRB_FLOW)/repair_clock_slew.tcl $(IRB_FLOW)/extract_routed.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: \
+                             $(IRB_FLOW)/report_leftovers.tcl $(IRB_FLOW)/final_leftovers.tcl \
+                             $(IRB_FLOW)/load_report.tcl $(IRB_FLOW)/macro_outputs.tcl \
+                             $(IRB_FLOW)/route_changes.tcl $(IRB_FLOW)/shift_hold.tcl \
+                             $(IRB_FLOW)/shift_hold_report.tcl $(IRB_FLOW)/extract_routed.tcl \
+                             $(IRB_FLOW)/eco_leftovers.tcl $(IRB_FLOW)/stale_parasitics.tcl

@@ -2,6 +2,7 @@
 # final_leftovers.tcl  Hold and load misses left by the last ECO round
 # ---------------------------------------------------------------------------
 
+# Run ahead of the final report (flow/report_leftovers.tcl).
 # The last round judges the cells and nets that it changes on placement
 # estimates, and nothing reads its routes before sign-off. On the build of
 # commit d3591ff a clock slew buffer that the last round put on the leaf
@@ -34,6 +35,12 @@ foreach corner {slow fast} {
 }
 
 # State before the edits
+source $::env(IRB_FLOW)/macro_outputs.tcl
+# flow/route_changes.tcl reads pins with net_pins, which flow/repair_routed.tcl
+# defines in the rounds' sessions
+if { [info procs net_pins] eq "" } {
+  interp alias {} net_pins {} macro_net_pins
+}
 set block [ord::get_db_block]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
@@ -42,7 +49,7 @@ foreach inst [$block getInsts] {
 set pins_before [dict create]
 foreach net [$block getNets] {
   if { ![$net isSpecial] } {
-    dict set pins_before [$net getName] [net_pins $net]
+    dict set pins_before [$net getName] [macro_net_pins $net]
   }
 }
 
@@ -64,7 +71,6 @@ if { $status } {
 stop_on_stale_parasitics "Load report" $output
 file delete $leftover_odb
 
-source $::env(IRB_FLOW)/macro_outputs.tcl
 set micron [$block getDbUnitsPerMicron]
 set load_nets [dict create]
 set load_lines 0

@@ -17,7 +17,6 @@ remove_fillers
 set ::irb_eco_odb $::env(RESULTS_DIR)/5_route.odb
 set ::irb_eco_round [expr { $::env(IRB_ECO_ROUNDS) + 1 }]
 source $::env(IRB_FLOW)/repair_routed.tcl
-source $::env(IRB_FLOW)/final_leftovers.tcl
 
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -446,11 +446,96 @@ ECO round 2, before repair      -0.21 ns      -0.01 ns
 ==============================  ============  ============
 
 The final stage of this build (``make final ROUTE_CORES=4``, started at
-11:17 UTC beside the sign-off run of section 9) was in the second round's
-first detailed route when this record was written; it has no final
-database or sign-off figures.
+11:17 UTC beside the sign-off run of section 9) wrote its GDS at 12:36
+UTC. Its second round read -0.01 ns (TNS -0.02 ns) before its repairs,
+two diode rounds took 31 and then 1 antenna violation, and the check of
+the whole database found 0 markers. The whole sign-off run was not made
+on it. ``signoff run --only slack,electrical,crossings,faults -j 8``
+(15:24 UTC on 30 December 2026, checkout at commit 745158b) gave:
+
+- slack, 99 of 99: setup +0.054 ns; hold +0.0015 ns at the fast corner,
+  ``u_core.u_trk.rec_dout[63]_reg/Q`` to ``rec_dout[62]_reg/SCD``, in
+  every mode;
+- electrical, 31 of 46: ``u_core.u_trk.u_rec_mem.u_ram/A_DOUT[49]`` drives
+  153.4 fF at the slow corner against 64 fF, in every mode;
+- crossings, 18 of 21, the same three items as in section 9;
+- faults, 6 of 8: the build of ``reset_tied_off`` stopped (ODB-0373), since
+  the first tie-high cell of this netlist drives a spare cell's dont-touch
+  net, and the command of ``slow_clock_branch`` failed without its fault:
+  the scan capture simulation (one ``clk`` pattern at the fast corner)
+  read 329 of 4,970 bits wrong, 269 of them in chain 0.
+
+``make own-scan_shift`` passed on it (878 cycles). Section 11 gives the
+causes and the changes.
 
 Crossings are counted from each build's ``route.guide`` over the macro's
 box (a net with a TopMetal1 guide that spans the box in y). The column
 count of 2 comes from guides whose box reaches into the column beside its
 window; it was not traced further.
+
+11. Leftovers of the last ECO round
+===================================
+
+Both failures of section 10 that the layout caused come from the last ECO
+round, which judges the cells and nets that it changes on placement
+estimates; nothing read its routes before sign-off.
+
+- ``A_DOUT[49]`` of the record memory (pins on its north edge at y 684.15
+  um) drove one load, the buffer ``wire24462`` that the round's
+  ``repair_design`` had put at (871.2, 606.5) um, on the Steiner tree
+  across the memory. The router ran the net 618 um round the memory's east
+  end, since the column there has no TopMetal1 window. The round had
+  read the net at 0.21 pF before its repairs and at its estimate after
+  them.
+- The scan capture simulation's unload of chain 0 matched the expected
+  bits one place further up the chain from about 330 places before its
+  tail (496 of 621 bits, against 352 in place): a bit was lost in shift
+  at the fast corner. The round's clock slew repair had put the buffer
+  ``clkslew_eco2_6`` on the clock of ``u_core.u_trk.rec_dout[62]_reg``,
+  0.175 ns at the fast corner in sign-off, and shift hold from
+  ``rec_dout[63]_reg`` into its SCD read 0.0015 ns there. The
+  simulation's delays come from the flow's own extraction
+  (``6_final.spef``), so a margin of this size can go either way in it.
+
+The other two failures were the project's own: the crossing entry for the
+scan chains' tails named registers of an earlier layout, and the
+``reset_tied_off`` fault took the first tie cell of the netlist. The
+crossing entry now names the tails by bit wildcards and stands ahead of the
+FIFO entries, since chain 6 ends on an output FIFO word, and the fault
+takes the first tie cell whose net may take a pin. ``signoff run --only
+crossings,faults -j 4`` on the same database (16:30 UTC) then passed
+crossings (21 of 21), and faults caught 7 of 8: ``reset_tied_off`` was
+caught, and ``slow_clock_branch`` still failed without its fault, on this
+database's scan capture miss.
+
+The flow changes:
+
+- In every ECO round, a net driven by an SRAM output gets a buffer
+  beside the pin, on the pin's side of the memory, where its load is above
+  nine tenths of the pin's limit or where the round changed its pins
+  (``flow/macro_outputs.tcl``).
+- After the last round, a leftovers pass (``flow/final_leftovers.tcl``)
+  extracts the routes in a session of its own, times scan shift hold at
+  both corners on them (``flow/shift_hold.tcl``, all clocks as one, which
+  also covers the hold checks inside each domain) and puts delay cells
+  ahead of each scan-in endpoint below 0.05 ns, and a functional one
+  below zero; it buffers each pin over its load or slew limit, and each
+  SRAM output above nine tenths of its load limit
+  (``flow/load_report.tcl``). Its changes are placed and routed as a
+  round's, with the antenna repair and the check of the whole database
+  (``flow/route_changes.tcl``, moved out of ``flow/repair_routed.tcl``).
+
+The pass was first run in a scratch session (3 threads, 15:52 to 16:24
+UTC) on the final database of section 10, with the fillers removed. Shift
+hold at the fast corner read 0.00 ns worst with 8 endpoints below 0.05
+ns: delay cells went on ``rec_dout[62]_reg/SCD`` (0.002 ns) and
+``rec_dout[41]_reg/SCD`` (0.047 ns), and 6 functional inputs between
+0.008 and 0.049 ns were left. The load report listed ``A_DOUT[49]`` of the
+record memory (0.15 pF against 0.06 pF) and the priority memory's
+``A_DOUT[4]`` (61.7 fF) and ``A_DOUT[12]`` (58.6 fF) against 64 fF, and
+the pins of the output pads, which are left to the pad budget. Five cells
+were added and 10 nets rerouted; the detailed route went from 33 to 0
+violations in three iterations, with no antenna violation and 0 markers in
+the check of the whole database. The scan capture simulation on that
+database (extracted as the final stage does; 2 patterns a clock at the
+fast corner) read no wrong bit in 29,820 compared.
