@@ -80,7 +80,16 @@ TopMetal1 window a global routing column over the inner SRAMs; its route
 row gives the markers of the last detailed route of the route stage
 (after three antenna repairs) and its ECO rows the extracted slack that
 the first and the second ECO round read, with the markers left after the
-first round's marker round. Their global route rows are the slack after the full
+first round's marker round, and its sign-off row is ``make
+signoff-checks`` on that build (2 TopMetal1 markers). The rows of commit
+d3591ff take the databases of da76e94 through the clock tree and build
+the rest with TopMetal1 windows clear of the supply straps; its sign-off
+row is ``signoff run --only slack,electrical,crossings,faults`` on its
+final database, not the whole run. The rows of commit 697874f build the
+ECO rounds again on the route stage of d3591ff with the SRAM output
+buffers and the leftovers pass (the density fill database written from
+the second round's saved routes, see the record); its sign-off row is
+``make signoff-checks`` on that build. Their global route rows are the slack after the full
 route that follows the repair. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
@@ -178,4 +187,13 @@ da76e94   24       global route  -1.110    -13.63     n/a       0         n/a   
 da76e94   24       route         n/a       n/a        n/a       0         3      n/a          ``sram_edges.rst``
 da76e94   24       ECO           -1.400    -83.10     n/a       n/a       n/a    n/a          ``sram_edges.rst``
 da76e94   24       ECO           -0.210    -0.32      n/a       n/a       0      n/a          ``sram_edges.rst``
+da76e94   24       sign-off      +0.027    0          -0.094    n/a       2      n/a          ``sram_edges.rst``
+d3591ff   24       global route  -0.390    -0.75      n/a       0         n/a    n/a          ``sram_edges.rst``
+d3591ff   24       route         n/a       n/a        n/a       0         0      n/a          ``sram_edges.rst``
+d3591ff   24       ECO           -1.470    n/a        n/a       n/a       0      n/a          ``sram_edges.rst``
+d3591ff   24       ECO           -0.010    -0.02      n/a       n/a       0      n/a          ``sram_edges.rst``
+d3591ff   24       sign-off      +0.054    0          +0.0015   n/a       n/a    n/a          ``sram_edges.rst``
+697874f   24       ECO           -1.470    -54.23     n/a       n/a       0      n/a          ``sram_edges.rst``
+697874f   24       ECO           -0.250    -0.95      n/a       n/a       0      n/a          ``sram_edges.rst``
+697874f   24       sign-off      +0.043    0          +0.006    n/a       0      792,379      ``sram_edges.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================

@@ -539,3 +539,54 @@ violations in three iterations, with no antenna violation and 0 markers in
 the check of the whole database. The scan capture simulation on that
 database (extracted as the final stage does; 2 patterns a clock at the
 fast corner) read no wrong bit in 29,820 compared.
+
+The build: checkout of commit 55bef5e over the build folder of section
+10, so the databases through the route stage (``5_2_route.odb``) are those
+of section 10, and ``make final`` (12 threads, from 15:45 UTC) built the
+ECO rounds again. The first round read -1.47 ns (TNS -54.23 ns) before
+its repairs, as in section 10, put a buffer beside 9 SRAM outputs (the
+record memory's ``A_DOUT[49]`` at 91.0 fF, the priority memory's
+``A_DOUT[4]`` and ``A_DOUT[12]`` above nine tenths of 64 fF, and 6 whose
+nets the repair had changed), changed 513 cells, rerouted 1,118 nets and
+ended at 0 markers. The second round read -0.25 ns (TNS -0.95 ns) before
+its repairs, buffered no SRAM output, changed 49 cells and ended at 0
+markers after two diode rounds (30, then 3 antenna violations). The
+leftovers pass then stopped in that stage's session at its first timing
+query (EST-0104, inconsistent parasitics state), after its extraction and
+its shift hold sessions. It was moved ahead of the final report, in a
+session that reads the density fill database afresh, as the scratch test
+above did (commit 697874f). The density fill database was written from the
+second round's routes that the stopped pass had saved (``eco_final.odb``),
+with the fill cells placed in a scratch session as the stage places them,
+and ``make final`` at 697874f (17:15 UTC) ran the final report with the
+pass: shift hold at the fast corner read 0.01 ns worst, one delay cell
+went on ``rec_dout[62]_reg/SCD`` (0.041 ns), 6 functional inputs between
+0.006 and 0.049 ns were left, and the net into the record memory's
+``A_BIST_REN`` (slew 0.60 ns there, at the pin's 0.60 ns limit) got a
+buffer ahead of its 6 loads. Two cells
+were added; the detailed route ended at 0 violations, with no antenna
+violation and 0 markers in the check of the whole database. The GDS was
+written at 17:42 UTC.
+
+``make signoff-checks SIGNOFF_CORES=12 SIGNOFF_CAPTURE_JOBS=8`` on that
+build (checkout at commit 697874f, 17:42 to 19:20 UTC) gave SIGNOFF PASS,
+30 passed, with frozen, rebuilt, levels and record not applicable:
+
+- slack, 99 of 99: setup +0.043 ns at the slow corner in func, mbist and
+  jtag (``gen_slot[7]`` centre to ``u_core.u_assoc.claimed_error[5]_reg``),
+  +6.72 ns in shift and capture; hold +0.0060 ns at the fast corner in
+  shift (``u_core.u_vin.u_fifo.storage[17]_reg`` to
+  ``u_core.stage0_sos_reg/D``, a functional input that the pass left at
+  0.006 ns) and +0.043 ns in the other modes;
+- electrical 46 of 46, clocks 46 of 46 (clock slew 94.4 ps of 150 at the
+  typical corner), routing 6 of 6 (0 violations, opens or shorts),
+  antenna (0 nets), crossings 21 of 21, faults 8 of 8;
+- DRC (863 rules and density, 5,348 s) and LVS (2,719 s) pass;
+- power 45.74 mW on the workload, static drop 0.192% VDD and 0.198% VSS;
+  bench 17 of 17, gatesim 24 of 24, coverage 100% of lines and 99.2% of
+  branches, mutants 28 of 30 and 18 of 20.
+
+The own checks passed 8 of 8 (scan capture 96 patterns at both corners
+with no wrong bit, 3,575 s; utilization 53.48%), and the MBIST power run
+gave 26.08 mW with 0.194% VDD and 0.203% VSS. ``make release`` and ``make
+handoff`` were not run on this build.

@@ -12,8 +12,7 @@ a 117.5 MHz core clock, an SPI register port, full scan, MBIST and a JTAG TAP.
 <img src="doc/images/irb_chip_routed.png" width="360" alt="Routed irb_chip">
 
 The picture shows the routed chip of flow variant `chip` (`make
-doc-image` on the build of release 1.1, whose final database equals that
-of release 1.2 by SHA-1): the six history SRAMs in rows along the north and south
+doc-image` on the signed-off build of commit 697874f): the six history SRAMs in rows along the north and south
 edges, the descriptor, bitmap and record memories against them, the
 histogram memory in the east band, the logic in the middle band and the
 process-monitor keep-out at the southeast corner.
@@ -32,8 +31,8 @@ flow platform's standard cell Liberty, revision 0.1.3. The figures in the
 table below are those of release 1.2. To rebuild it, check out commit
 9dd6dcb and run `make signoff` with an empty `build/`.
 
-Release 2.0 is in progress on main and is not signed off. Its work, each
-part with its run record:
+Release 2.0 is in progress on main: its layout is signed off (below) but
+not released. Its work, each part with its run record:
 
 - The flow, the sign-off configuration, the own checks' SDF and gate-level
   runs, the clock insertion table and the hand-off views read the kit's
@@ -72,39 +71,38 @@ part with its run record:
   The bench tests each of them in existing runs (commit 51c0f76), and the
   three tests fail on the RTL of release 1.2 (run record *Three RTL faults
   at the ports and repairs*).
+- Each ECO round puts a buffer beside an SRAM output whose load passes
+  nine tenths of its limit or whose net the round changed, and a leftovers
+  pass extracts the last round's routes ahead of the final report and mends
+  scan shift hold below 0.05 ns and pins over their load or slew limit
+  (run record *Detailed routing over the inner SRAMs at Liberty 0.1.4*,
+  section 11).
 
-No layout at 0.1.4 has been signed off yet. The first try of release 2.0
-(commit aaf0acc) ended its detailed routes at 4 to 20 markers over the
-record memory. The record memory centred on its row drew more crossings
-(137 against 72) and was dropped, and in the north tier it overflowed the
-first global route (run record *Detailed routing over the inner SRAMs at
-Liberty 0.1.4*, sections 7 and 8). With one TopMetal1 window a column,
-`make final` from a clean checkout of commit da76e94 (RTL of f8b91e5,
-started 01:31 UTC on 30 December 2026) routed its first detailed route to
-0 markers, ended the route stage at 3 markers on one net after three
-antenna repairs. The detailed route of its first ECO round left markers
-on two nets, run on Metal4 across the record and histogram memories, and
-one marker round rerouted them (0 markers on the check of the whole
-database). That round read
--1.40 ns (TNS -83.10 ns) on the extracted routes before its repairs, with
-the flow's constraints; the worst paths lie inside the association array
-on nets that the full global route had detoured (section 9). Its second
-ECO round read -0.21 ns (TNS -0.32 ns) on the extracted routes before its
-repairs, and the final stage ended with 2 TopMetal1 markers against
-blocking stripes beside a supply strap. `make signoff-checks` on that
-build (checkout at commit 3b4f736) gave SIGNOFF FAIL with 25 checks
-passed (DRC, LVS, bench, gate-level runs, mutants and IR among them) and
-routing (those 2 markers), crossings (one unlisted capture-mode path and
-two stale entries), electrical (record memory `A_DOUT[49]` at 139.3 fF
-against 64 fF) and slack (hold -0.094 ns at the fast corner into the
-record memory's `A_DIN[33]`; setup passes) failing (run record *Detailed
-routing over the inner SRAMs at Liberty 0.1.4*, section 9). No layout of
-release 2.0 is signed off. Commit d3591ff keeps each TopMetal1 window
-clear of the supply straps; built from the clock tree of da76e94 it ended
-the route stage and the first ECO round at 0 markers, with the full
-global route at -0.39 ns (section 10); its final stage has not finished.
-Open: a full build of the current flow, sign-off, then `make release`
-and `make handoff`; mutants 28 and 109 stay misses of the bench.
+The layout of main is signed off at Liberty 0.1.4 with the repaired RTL.
+`make signoff-checks SIGNOFF_CORES=12 SIGNOFF_CAPTURE_JOBS=8` on the build
+of commit 697874f (17:42 to 19:20 UTC on 30 December 2026) gave SIGNOFF
+PASS with 30 checks passed (frozen, rebuilt, levels and record not
+applicable), the own checks passed 8 of 8 and the MBIST power run passed.
+That build took the databases of commit da76e94 through the clock tree
+(copied, since the flow files up to the clock tree are the same), the
+global and detailed routes of commit d3591ff, whose TopMetal1 windows keep
+clear of the supply straps, and the ECO rounds of the current flow; its
+density fill database was written from the last round's saved routes after
+the leftovers pass had stopped in that stage's session, and the pass then
+ran ahead of the final report (run record *Detailed routing over the inner
+SRAMs at Liberty 0.1.4*, sections 9 to 11). The earlier builds of release
+2.0 and their failures are in the same record: the first try ended its
+detailed routes at 4 to 20 markers over the record memory (sections 7 and
+8), the build of da76e94 failed sign-off on 2 TopMetal1 markers, a stale
+crossing entry, a record memory output over its load limit and a hold miss
+of -0.094 ns (section 9), and the build of d3591ff on that output, the
+crossing entry, a fault's build and a scan capture miss at the fast corner
+(sections 10 and 11).
+
+Open: `make release` and `make handoff` on this layout have not been run,
+so release 2.0 is not released; no clean-checkout `make signoff` of the
+current flow has been run in one piece (the layout above was built in the
+steps just described); mutants 28 and 109 stay misses of the bench.
 
 The RTL was frozen at commit 1d9e9d5, and with it the outline: a die of
 2,412 x 2,412 um (5.818 mm2) and a core of 1,685.76 x 1,685.88 um, held as
@@ -112,33 +110,34 @@ sign-off goals in `signoff/irb_chip.toml`. Release 1.2 carries that RTL.
 Commit f8b91e5 changes it for the three faults above and leaves the
 outline as it is.
 
-The targets of the specification against the measured results of release
-1.2 are given below, from `make signoff` on the clean checkout of commit
-9dd6dcb, with Liberty 0.1.3.
-"Sign-off run" is the sign-off command's whole run in `make
-signoff-checks` on that build, and "own checks" and "MBIST power" are the
-other two parts of that target, on the same build.
+The targets of the specification against the measured results of the
+layout of main are given below, from `make signoff-checks` on the build of
+commit 697874f described above, with Liberty 0.1.4 (runs/signoff.csv holds
+the sign-off command's figures of that run). "Sign-off run" is the sign-off
+command's whole run in that target, and "own checks" and "MBIST power" are
+its other two parts, on the same build. Release 1.2's figures are in its
+run record.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C) | no negative slack at 8.51 ns | +0.057 ns in func, mbist and jtag (worst `gen_slot[23]` pri to centre); shift and capture +6.80 ns | sign-off run |
-| Hold, all corners | no negative slack | every mode and corner passes (worst +0.046 ns, fast corner) | sign-off run |
+| Setup, slow corner (1.08 V, 125 C) | no negative slack at 8.51 ns | +0.043 ns in func, mbist and jtag (worst `gen_slot[7]` centre to `claimed_error[5]`); shift and capture +6.72 ns | sign-off run |
+| Hold, all corners | no negative slack | every mode and corner passes (worst +0.006 ns at the fast corner in shift, input FIFO word to `stage0_sos_reg`; +0.043 ns in func) | sign-off run |
 | Setup and hold uncertainty | 0.26 / 0.6 ns setup, 50 ps hold | in every mode's SDC; sdc, constrained and exceptions pass | sign-off run |
 | Slew, capacitance, fanout | the kit's limits | no pin over any limit in any mode at any corner | sign-off run |
-| Clock slew | 150 ps | 94.5 ps at the typical corner, worst of 4,974 clock pins | sign-off run |
+| Clock slew | 150 ps | 94.4 ps at the typical corner, worst of 4,982 clock pins | sign-off run |
 | Detailed route | no violation | routing passes (0 violations, opens and shorts); antenna passes (0 nets) | sign-off run |
 | Throughput | at most 2.0 core cycles a sample | 1.9999 | sign-off run |
 | Latency, FIFO read to FIFO write | at most 10 core cycles | 5 on the final netlist (105 reads) | own checks |
 | Bench, coverage, mutants | pass; 90% lines and branches | bench 17 of 17 items (12 runs) and the gate-level runs pass; coverage 100% of lines and 99.2% of branches; mutants 28 of 30 and 18 of 20 caught, two of the four survivors proved equivalent by `make proofs` (run record *Bench checks for the surviving mutants*) | sign-off run |
-| Utilization | 53% in a square die | 52.94% on the final layout (cells 777,414 um2) | own checks |
-| Cells | about 31,000 | 37,410 logic cells at `N_SLOTS` 24 (`runs/slots.rst`) | `make synth` |
-| Scan shift | 8 chains within 2 flip-flops, lockup latches | 7 chains of 620 and 1 of 621 flip-flops; the shift simulation passes through all chains (877 cycles) on the final netlist | own checks |
-| Scan capture | one-domain capture on the final netlist at both corners | 96 patterns (32 per clock) at the slow and the fast corner, 4,961 flip-flops compared each, no wrong bit and no X | own checks |
+| Utilization | 53% in a square die | 53.48% on the final layout (cells 792,379 um2 with spares) | own checks |
+| Cells | about 31,000 | 37,498 logic cells at `N_SLOTS` 24 (`runs/slots.rst`) | `make synth` |
+| Scan shift | 8 chains within 2 flip-flops, lockup latches | 6 chains of 621 and 2 of 622 flip-flops; the shift simulation passes through all chains (878 cycles) on the final netlist | own checks |
+| Scan capture | one-domain capture on the final netlist at both corners | 96 patterns (32 per clock) at the slow and the fast corner, 4,970 flip-flops compared each, no wrong bit and no X | own checks |
 | MBIST | pass run and one planted fault per macro type, read through the TAP | 6 of 6 runs pass with slow-corner delays at 8.51 ns: the pass run reads PASS 1, and each planted fault reads its macro's FAIL bit | own checks |
-| Static IR drop | 2% per rail at 1.25 times the heavier workload's power | 0.185% VDD (2.22 mV) and 0.178% VSS at the video's 45.30 mW, so 0.23% at 1.25 times that; 0.189% VDD (2.27 mV) and 0.181% VSS at the MBIST load's 25.89 mW | sign-off run and MBIST power |
-| Power | both heavy workloads recorded | dense-interference video 45.30 mW (the heavier, and the sign-off workload); concurrent MBIST 25.89 mW | sign-off run and MBIST power |
-| DRC and LVS | no marker, no waiver | DRC passes with no marker (863 rules of the main and extra decks and density, 4,838 s); LVS passes | sign-off run |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no marker in 3,736 TopMetal2 shapes | own checks |
+| Static IR drop | 2% per rail at 1.25 times the heavier workload's power | 0.192% VDD (2.31 mV) and 0.198% VSS at the video's 45.74 mW, so 0.25% at 1.25 times that; 0.194% VDD (2.32 mV) and 0.203% VSS at the MBIST load's 26.08 mW | sign-off run and MBIST power |
+| Power | both heavy workloads recorded | dense-interference video 45.74 mW (the heavier, and the sign-off workload); concurrent MBIST 26.08 mW | sign-off run and MBIST power |
+| DRC and LVS | no marker, no waiver | DRC passes with no marker (863 rules of the main and extra decks and density, 5,348 s); LVS passes | sign-off run |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no marker in 3,764 TopMetal2 shapes | own checks |
 
 What the checks leave out is written in the run record: the SRAMs and pads
 are black boxes to DRC and LVS, the antenna check has no gate area for the
@@ -148,7 +147,8 @@ scale every capacitance by 1.12 and 0.88. Two mutant survivors stand as
 listed misses of the bench.
 
 The run records under `runs/` give the detail of each figure:
-`runs/release_1_2.rst` for the build of these figures and its release,
+`runs/sram_edges.rst` (section 11) for the build of these figures,
+`runs/release_1_2.rst` for release 1.2 and its figures,
 `runs/mutants.rst` for the mutant tests and proofs,
 `runs/eco_spef.rst` for the ECO rounds' stale parasitics,
 `runs/signoff_chip.rst` for the builds up to release 1.1,
@@ -201,7 +201,7 @@ database.
 | `make place` | placement with scan stitching and repair at both corners, placed timing, picture |
 | `make cts` | clock tree with timing repair, clocked timing at both corners |
 | `make route` | global route with repair and a full route again, detailed route, then the first timing ECO round on the extracted routes |
-| `make final` | final stage with the last ECO round in a session of its own, then seal ring and fill on the GDS (`make chip-gds`) |
+| `make final` | final stage with the last ECO round in a session of its own, a leftovers pass on its extracted routes ahead of the final report, then seal ring and fill on the GDS (`make chip-gds`) |
 | `make signoff` | everything above, then side by side the sign-off command's whole run (which writes `runs/signoff.csv`), the MBIST power run and the own checks, with logs in `build/signoff_logs/` |
 | `make release` | the sign-off command's release run on the same database, after `make signoff` |
 | `make power-mbist` | power and static drop of the concurrent MBIST load |
@@ -214,7 +214,9 @@ database.
 | `make route-images`, `make doc-image` | pictures of the routed chip and its congestion, and their small copies |
 
 Build results go to `build/`, which may be a link to a cache folder. The
-flow variant is `chip` (`FLOW_VARIANT`). Release 1.2 was built as variant
+flow variant is `chip` (`FLOW_VARIANT`). The signed-off layout of main
+was built as variant `chip` by the flow of commit 697874f, in the steps
+that the Status section gives. Release 1.2 was built as variant
 `chip` from commit 9dd6dcb. Release 1.1 was built as
 variant `chip` by the flow of commit 7299988. Release 1.0 was built as
 variant `closecr` by the flow of commit 5ac3e7c.
