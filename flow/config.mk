@@ -213,7 +213,7 @@ $(IRB_RESULTS)/5_3_fillcell.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/sp
                                  $(IRB_FLOW)/repair_rounds.tcl $(IRB_FLOW)/repair_routed.tcl \
                                  $(IRB_FLOW)/wire_scale.tcl $(IRB_FLOW)/weak_drivers.tcl \
                                  $(IRB_FLOW)/rebuffer_strings.tcl $(IRB_FLOW)/eco_leftovers.tcl \
-                                 $(IRB_FLOW)/repair_detours.tcl $(IRB_FLOW)/macro_outputs.tcl \
+                                 $(IRB_FLOW)/repair_detours.tcl $(IRB_FLOW)/macro_outputs.tcl $(IRB_FLOW)/eco_state.tcl \
                                  $(IRB_FLOW)/route_changes.tcl \
                                  $(IRB_FLOW)/repair_clock_slew.tcl $(IRB_FLOW)/layer_rc.tcl \
                                  $(IRB_FLOW)/extract_routed.tcl \
@@ -224,13 +224,13 @@ $(IRB_RESULTS)/6_1_fill.odb: $(IRB_FLOW)/stale_parasitics.tcl $(IRB_FLOW)/spef_c
                              $(IRB_FLOW)/repair_filled.tcl $(IRB_FLOW)/repair_routed.tcl \
                              $(IRB_FLOW)/wire_scale.tcl $(IRB_FLOW)/weak_drivers.tcl \
                              $(IRB_FLOW)/rebuffer_strings.tcl $(IRB_FLOW)/eco_leftovers.tcl \
-                             $(IRB_FLOW)/repair_detours.tcl $(IRB_FLOW)/macro_outputs.tcl \
+                             $(IRB_FLOW)/repair_detours.tcl $(IRB_FLOW)/macro_outputs.tcl $(IRB_FLOW)/eco_state.tcl \
                              $(IRB_FLOW)/route_changes.tcl $(IRB_FLOW)/shift_hold_report.tcl \
                              $(IRB_FLOW)/shift_hold.tcl \
                              $(IRB_FLOW)/repair_clock_slew.tcl $(IRB_FLOW)/extract_routed.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: \
                              $(IRB_FLOW)/report_leftovers.tcl $(IRB_FLOW)/final_leftovers.tcl \
-                             $(IRB_FLOW)/load_report.tcl $(IRB_FLOW)/macro_outputs.tcl \
+                             $(IRB_FLOW)/load_report.tcl $(IRB_FLOW)/macro_outputs.tcl $(IRB_FLOW)/eco_state.tcl \
                              $(IRB_FLOW)/route_changes.tcl $(IRB_FLOW)/shift_hold.tcl \
                              $(IRB_FLOW)/shift_hold_report.tcl $(IRB_FLOW)/extract_routed.tcl \
                              $(IRB_FLOW)/eco_leftovers.tcl $(IRB_FLOW)/stale_parasitics.tcl

@@ -35,23 +35,11 @@ foreach corner {slow fast} {
 }
 
 # State before the edits
+source $::env(IRB_FLOW)/eco_state.tcl
 source $::env(IRB_FLOW)/macro_outputs.tcl
-# flow/route_changes.tcl reads pins with net_pins, which flow/repair_routed.tcl
-# defines in the rounds' sessions
-if { [info procs net_pins] eq "" } {
-  interp alias {} net_pins {} macro_net_pins
-}
 set block [ord::get_db_block]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set pins_before [$net getName] [macro_net_pins $net]
-  }
-}
+set masters_before [eco_masters $block]
+set pins_before [eco_pins $block]
 
 # Hold, on the extracted routes
 set ::irb_shift_stage final
@@ -127,16 +115,7 @@ dict for {net_name db_net} $load_nets {
   if { [[$driver_inst getMaster] isBlock] } {
     set location [macro_pin_location [$driver_inst getBBox] [$driver getBBox] $micron]
   } else {
-    lassign [$driver_inst getLocation] driver_x driver_y
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set location [list [expr {($driver_x + double($sum_x) / [llength $loads]) / 2 / $micron}] \
-                       [expr {($driver_y + double($sum_y) / [llength $loads]) / 2 / $micron}]]
+    set location [loads_midpoint $driver_inst $loads $micron]
   }
   incr load_buffers
   insert_buffer -buffer_cell $::env(IRB_DETOUR_BUFFER) -load_pins $loads -location $location \

@@ -33,6 +33,7 @@ foreach line [split $violators "\n"] {
 }
 
 # Macro outputs near their limit
+source $::env(IRB_FLOW)/eco_state.tcl
 set_cmd_units -capacitance fF
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
@@ -46,17 +47,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    set pin [get_pins -quiet $pin_name]
-    if { [llength $pin] != 1 } {
-      error "Macro output $pin_name not found in the timing graph"
-    }
-    sta::redirect_string_begin
-    sta::report_capacitance_checks [get_nets -of_objects $pin] 1 0 1 [list $scene] max
-    set report [sta::redirect_string_end]
-    if { ![regexp {max capacitance\s+([0-9.]+)} $report -> limit] \
-         || ![regexp {\ncapacitance\s+([0-9.]+)} $report -> load] } {
-      error "Load check of $pin_name not read: $report"
-    }
+    lassign [driver_pin_load $pin_name $scene] load limit
     if { $load > 0.9 * $limit } {
       puts $out "$pin_name near_capacitance [expr {$load / 1000.0}] [expr {$limit / 1000.0}]"
     }

@@ -37,14 +37,7 @@ proc macro_pin_location { inst_box pin_box micron } {
   return [list [expr {$x / $micron}] [expr {$y / $micron}]]
 }
 
-# Pins of a net as instance/pin names, sorted
-proc macro_net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
+source $::env(IRB_FLOW)/eco_state.tcl
 
 # Buffers every such net; pins_before maps net names to their pins at the
 # start of the round. Returns the number of buffers inserted.
@@ -79,19 +72,9 @@ proc buffer_macro_outputs { block pins_before scene buffer_cell } {
       }
       set net_name [$net getName]
       set changed [expr {![dict exists $pins_before $net_name] \
-                         || [dict get $pins_before $net_name] ne [macro_net_pins $net]}]
+                         || [dict get $pins_before $net_name] ne [net_pins $net]}]
       set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-      set pin [get_pins -quiet $pin_name]
-      if { [llength $pin] != 1 } {
-        error "Macro output $pin_name not found in the timing graph"
-      }
-      sta::redirect_string_begin
-      sta::report_capacitance_checks [get_nets -of_objects $pin] 1 0 1 [list $scene] max
-      set check [sta::redirect_string_end]
-      if { ![regexp {max capacitance\s+([0-9.]+)} $check -> limit] \
-           || ![regexp {\ncapacitance\s+([0-9.]+)} $check -> load] } {
-        error "Load check of $pin_name not read: $check"
-      }
+      lassign [driver_pin_load $pin_name $scene] load limit
       if { !$changed && $load <= 0.9 * $limit } {
         continue
       }

@@ -85,16 +85,7 @@ dict for {net_name net} $detour_nets {
   if { $driver eq "" || [llength $loads] == 0 } {
     continue
   }
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set location [list [expr {($driver_x + double($sum_x) / [llength $loads]) / 2 / $detour_micron}] \
-                     [expr {($driver_y + double($sum_y) / [llength $loads]) / 2 / $detour_micron}]]
+  set location [loads_midpoint [sta::sta_to_db_inst [get_cells -of_objects $driver]] $loads $detour_micron]
   incr detour_buffers
   insert_buffer -buffer_cell $::env(IRB_DETOUR_BUFFER) -load_pins $loads -location $location \
     -buffer_name detour_${::irb_eco_round}_${detour_buffers}_ \

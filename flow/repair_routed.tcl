@@ -40,23 +40,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # pins of resized cells (GRT-0703), so the nets that the repair changes are
 # routed globally afterwards, once their wires are gone.
 set block [ord::get_db_block]
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+source $::env(IRB_FLOW)/eco_state.tcl
+set masters_before [eco_masters $block]
+set pins_before [eco_pins $block]
 
 # Scan shift hold between domains, on the extracted routes
 # It is timed ahead of every change of the round, so that its sessions read

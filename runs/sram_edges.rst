@@ -590,3 +590,12 @@ The own checks passed 8 of 8 (scan capture 96 patterns at both corners
 with no wrong bit, 3,575 s; utilization 53.48%), and the MBIST power run
 gave 26.08 mW with 0.194% VDD and 0.203% VSS. ``make release`` and ``make
 handoff`` were not run on this build.
+
+After that run, the procedures that the ECO rounds, the leftovers pass and
+its load report share were moved into ``flow/eco_state.tcl``, with no
+change of behaviour intended; the layout was not built again with it. The
+leftovers pass of that flow ran in a scratch session on the signed-off
+final database (19:23 UTC) and found nothing to mend: 6 shift hold
+endpoints below 0.05 ns, all functional inputs at or above zero, and 42
+load report lines, all on output pads. The ECO rounds' use of the moved
+procedures has not been run.

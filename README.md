@@ -216,7 +216,9 @@ database.
 Build results go to `build/`, which may be a link to a cache folder. The
 flow variant is `chip` (`FLOW_VARIANT`). The signed-off layout of main
 was built as variant `chip` by the flow of commit 697874f, in the steps
-that the Status section gives. Release 1.2 was built as variant
+that the Status section gives; the flow of main differs from it only in
+procedures moved into `flow/eco_state.tcl`, which the ECO rounds have not
+yet run. Release 1.2 was built as variant
 `chip` from commit 9dd6dcb. Release 1.1 was built as
 variant `chip` by the flow of commit 7299988. Release 1.0 was built as
 variant `closecr` by the flow of commit 5ac3e7c.
