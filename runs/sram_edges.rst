@@ -588,8 +588,10 @@ build (checkout at commit 697874f, 17:42 to 19:20 UTC) gave SIGNOFF PASS,
 
 The own checks passed 8 of 8 (scan capture 96 patterns at both corners
 with no wrong bit, 3,575 s; utilization 53.48%), and the MBIST power run
-gave 26.08 mW with 0.194% VDD and 0.203% VSS. ``make release`` and ``make
-handoff`` were not run on this build.
+gave 26.08 mW with 0.194% VDD and 0.203% VSS. ``make release
+SIGNOFF_CORES=12`` on the same build (checkout at commit 17999ef, which
+changes records only, 19:22 to 20:15 UTC) gave SIGNOFF PASS, 31 passed,
+record 20 of 20 within bounds. ``make handoff`` was not run on this build.
 
 After that run, the procedures that the ECO rounds, the leftovers pass and
 its load report share were moved into ``flow/eco_state.tcl``, with no

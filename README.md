@@ -99,8 +99,12 @@ of -0.094 ns (section 9), and the build of d3591ff on that output, the
 crossing entry, a fault's build and a scan capture miss at the fast corner
 (sections 10 and 11).
 
-Open: `make release` and `make handoff` on this layout have not been run,
-so release 2.0 is not released; no clean-checkout `make signoff` of the
+`make release` on the same build (checkout at commit 17999ef, 19:22 to
+20:15 UTC) gave SIGNOFF PASS with 31 checks passed, its figures matching
+the sign-off run's record (20 of 20).
+
+Open: `make handoff` on this layout has not been run, so release 2.0 is
+not released; no clean-checkout `make signoff` of the
 current flow has been run in one piece (the layout above was built in the
 steps just described); mutants 28 and 109 stay misses of the bench.
 
