@@ -89,7 +89,8 @@ final database, not the whole run. The rows of commit 697874f build the
 ECO rounds again on the route stage of d3591ff with the SRAM output
 buffers and the leftovers pass (the density fill database written from
 the second round's saved routes, see the record); its sign-off row is
-``make signoff-checks`` on that build. Their global route rows are the slack after the full
+``make signoff-checks`` on that build, and the row of commit 17999ef
+the release run on the same database. Their global route rows are the slack after the full
 route that follows the repair. Cell area counts
 standard cells without fill. Runs that were made
 on intermediate RTL by the flow's development are left out; the records
@@ -196,4 +197,5 @@ d3591ff   24       sign-off      +0.054    0          +0.0015   n/a       n/a   
 697874f   24       ECO           -1.470    -54.23     n/a       n/a       0      n/a          ``sram_edges.rst``
 697874f   24       ECO           -0.250    -0.95      n/a       n/a       0      n/a          ``sram_edges.rst``
 697874f   24       sign-off      +0.043    0          +0.006    n/a       0      792,379      ``sram_edges.rst``
+17999ef   24       release       +0.043    0          +0.006    n/a       0      792,379      ``sram_edges.rst``
 ========  =======  ============  ========  =========  ========  ========  =====  ===========  ======================
